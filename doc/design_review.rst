@@ -1,0 +1,182 @@
+=========================
+Madtom-CBFC Design Review
+=========================
+
+The plan was reviewed against the requirements before any design work. Each
+fault below was shown with a concrete failing case, and the plan was changed as
+stated. Rows R1 to R14 come from the review of the plan. Rows S1 to S6 come from
+the second review, of the protocol rules and the partition's state, and their
+fixes override the plan where the two differ. The fixes stand in *Madtom-CBFC
+Specification* and *Madtom-CBFC Interface*.
+
+The testbench runs are named by their ``+test`` argument. The messages model and
+the pipeline model are the two protocol models. The floorplan check script holds
+the placed design to the floorplan and scan targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one sequence number per link, a header of (3, 2) numbered 40 is
+       held for its cell while a resync of (3, 6) numbered 41 goes ahead. The
+       receiver then drops the header as stale, and the pair loses 5 credits on
+       an error-free link.
+     - serious
+     - Fields are numbered per link and priority and checked against the
+       returned word of their pair.
+     - messages model, ``+test=order``, ``+test=stale``
+   * - R2
+     - At full load each link is granted once per 16 cycles and each grant
+       carries a header. A resync then never leaves, and if it did it would be a
+       17th cell on its link.
+     - serious
+     - A pending resync or credit cell takes its link's turn ahead of data, and
+       each cell carries at most one field. The throughput figure counts all
+       launched cells.
+     - ``+test=workload``
+   * - R3
+     - Without forwarding, a return of (15, 1) written at edge t + 2 is missed
+       by a resync of (15, 1) read at edge t + 2, which restores the same 3
+       credits again.
+     - serious
+     - Each accepted field is a read-modify-write of its word, and the
+       returned banks forward at distances 1 to 3.
+     - pipeline model, ``+test=order``, ``+test=loss``
+   * - R4
+     - A request table of W bits cannot hold a request of 20,000 cells. It
+       keeps 3,616 after a wrap or 16,383 after saturation, and the rest are
+       not granted.
+     - serious
+     - The request table is 16 bits per pair whatever W is.
+     - ``+test=workload``
+   * - R5
+     - The cell-bus valid bit was gated by itself. After one valid cell the gate
+       closes with valid still 1, and ``cell_out`` repeats the cell. A closed
+       gate also blocks the synchronous reset, and valid is unknown after reset.
+     - serious
+     - Only the 768 data bits are gated. The valid flops are clocked in each
+       cycle and reset, and a gate whose flops have a reset takes the reset into
+       its enable.
+     - ``+test=cellbus``, four-state reset simulation
+   * - R6
+     - Loading a limit overwrote the counter and read SRAM words that nobody
+       had written. After reset the limit reads unknown, and a reload with 60
+       cells outstanding sets the counter to the full limit and overruns the
+       peer by 60.
+     - serious
+     - Counters reset to zero, a limit write adds (new - old), counters are
+       W + 1 bits signed and eligible above zero, and the top clears its SRAMs
+       after reset.
+     - ``+test=limits``, four-state reset simulation
+   * - R7
+     - Requests and releases sent during the SRAM clear after reset are ignored
+       and lost, because neither interface has a ready.
+     - serious
+     - ``s_ready`` and ``n_ready`` stay low until the clears have finished, and
+       the neighbours send nothing before.
+     - ``+test=core_reset``, ``+test=axi_reset``
+   * - R8
+     - A resync with count 1,000 arrives after a header that raised the
+       returned count to 1,005. Read modulo 2^24, the difference restores
+       16,777,211 credits.
+     - serious
+     - A resync carries count and number as of its launch, and no later field of
+       its pair leaves first. The difference is signed, and only 1 to (limit -
+       counter) is restored.
+     - messages model, ``+test=order``, ``+test=loss``
+   * - R9
+     - After a core reset of one side, its first field is judged stale against a
+       cleared word, and a peer that was not reset does not accept the restarted
+       counts.
+     - serious
+     - Each word has a start bit, and the first resync after a side's clear is a
+       restart that the receiver takes without restoring.
+     - messages model, ``+test=restart``, ``+test=core_reset``
+   * - R10
+     - A single-port statistics SRAM manages one read-modify-write in two
+       cycles, but two groups can bring two events per cycle. Counts are then
+       lost or the credit path stalls.
+     - serious
+     - Events are counted in per-link accumulators in flops and flushed in turn.
+     - ``+test=stats``
+   * - R11
+     - The spine between the partition rows was a 46 um top channel, 3.8 times
+       the 12 um limit.
+     - serious
+     - The top's logic and SRAMs fill a region at the west end, channels are at
+       most 12 um, and the cell bus crosses the partitions on M6 with repeaters
+       in the column channel.
+     - floorplan check script, routed top
+   * - R12
+     - In the spine the four top SRAMs blocked M1 to M4 under the cell bus,
+       leaving 801 tracks for 769 bits before clock, pins and power.
+     - serious
+     - The SRAMs moved to the west region, out of the bus's path.
+     - global route of the top (overflow)
+   * - R13
+     - A partition of 165 x 55 um cannot stack two 28 um macros, is smaller than
+       its area estimate, and has an odd row count, with which a mirrored
+       copy breaks the rail order.
+     - serious
+     - The partition is at least 62 um tall (about 137 x 68 um) with an even row
+       count, and the die is about 368 x 168 um.
+     - floorplan check script, placed partition
+   * - R14
+     - The seven-cycle latency had no spare cycle, yet the restore was listed
+       among the paths to pipeline, which would make eight.
+     - minor
+     - The stages are fixed and none is added. The top takes two, the partition
+       at most five for a resync and four for a return.
+     - ``+test=latency``
+   * - S1
+     - A release and an outgoing field needed a read-modify-write of the same
+       freed bank in one cycle, with one slot each and none to spare.
+     - serious
+     - The freed word changes only at a launch. Releases change only the pending
+       flops, and the cumulative freed count is the word plus the pending count.
+     - pipeline model, ``+test=workload``
+   * - S2
+     - The partition could not check returns and restores against a limit held
+       in the top's single-port SRAMs, which two groups share.
+     - serious
+     - The limits are held in partition flops (128 x W, about 1,800 flops and
+       650 um2). ``limit_in`` carries the new limit, and the partition applies
+       (new - old) to the counter.
+     - ``+test=limits``, pipeline model
+   * - S3
+     - A restart that carried pending credits lost them (limit 4, four pending,
+       the restart taken without a restore). A lost restart made the later
+       field of its pair look stale.
+     - serious
+     - Resyncs carry no pending credits. Restart hold repeats restarts and holds
+       headers and credit cells until software sees a restart on all pairs at
+       the peer.
+     - messages model, ``+test=restart``
+   * - S4
+     - A header taken as a word's starting point let the next resync restore
+       300 credits a second time.
+     - serious
+     - Only a resync sets the starting point. Earlier returns are added to the
+       counter, clipped, without starting the word.
+     - messages model, ``+test=restart``, ``+test=stale``
+   * - S5
+     - After a core reset of the sender alone, a limit written at once gave
+       credits for buffers that still held cells sent before the reset.
+     - serious
+     - Software keeps the limits at 0 until the peer's buffers have drained and
+       their returns have arrived. Returns above the limit are clipped and
+       counted.
+     - ``+test=core_reset``, ``+test=limits``
+   * - S6
+     - A core reset alone could leave the AXI master waiting for a response, or
+       drop ``axi_rvalid`` before its handshake.
+     - serious
+     - The AXI channel logic is reset by ``axi_rst_n`` alone. A response already
+       offered is held, and any other accepted transfer completes with SLVERR.
+     - ``+test=core_reset``, ``+test=axi_reset``
