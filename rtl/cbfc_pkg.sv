@@ -1,7 +1,7 @@
 package cbfc_pkg;
 
   // credit counter width, 12 to 15 accepted
-  localparam int COUNT_WIDTH = 14;
+  localparam int COUNT_WIDTH = 12;
 
   localparam int LINKS = 16;
   localparam int PRIORITIES = 8;
