@@ -7,8 +7,7 @@ module cbfc_lg_credit_counters
   input  logic                   scan_en,
 
   input  logic [6:0]             field_pair,
-  output logic [COUNT_WIDTH:0]   counter_snapshot,
-  output logic [COUNT_WIDTH-1:0] limit_snapshot,
+  output logic [COUNT_WIDTH:0]   restore_room,
 
   input  logic                   return_valid,
   input  logic [6:0]             return_pair,
@@ -108,6 +107,8 @@ module cbfc_lg_credit_counters
                         && !(restore_valid && restore_meets_grant)
                         && !(limit_valid && limit_meets_grant);
 
+  logic signed [CW-1:0] counter_snapshot;
+  logic [W-1:0] limit_snapshot;
   logic signed [CW-1:0] restore_snapshot;
   logic [W-1:0] restore_limit_snapshot;
 
@@ -136,6 +137,16 @@ module cbfc_lg_credit_counters
                        ? return_limit[CW-1:0] : return_held;
   assign return_next = return_accept ? return_taken : return_kept;
 
+  // resync room after every other update of this edge
+  // a limit write moves counter and limit alike, so the old limit serves
+  logic signed [SW-1:0] room;
+
+  assign room = widen_limit(limit_snapshot)
+                - widen_counter(counter_snapshot)
+                - (return_has_restore ? SW'(restore_diff) : '0)
+                + SW'(return_has_grant);
+  assign restore_room = room[SW-1] ? '0 : room[W:0];
+
   // restore port
   logic signed [SW-1:0] restore_limit;
   logic signed [CW-1:0] restore_sum;
@@ -154,10 +165,18 @@ module cbfc_lg_credit_counters
                           - restore_limit;
   assign restore_next = (restore_excess > 0) ? restore_limit[CW-1:0] : restore_sum;
 
+  // a restore never exceeds its room, so this clip never cuts one
+  restore_within_room: assert property (@(posedge core_clk) disable iff (ready !== 1'b1)
+    restore_valid |-> (restore_excess <= 0));
+
   // limit port
   logic signed [CW-1:0] limit_next;
+  logic limit_last;
 
   assign limit_next = limit_counter - CW'(limit_has_grant) + limit_delta;
+
+  // credits returned at the same edge are left out, so eligibility may wait one more cycle
+  assign limit_last = limit_next <= 0;
 
   // grant port
   logic signed [CW-1:0] grant_counter;
@@ -258,7 +277,10 @@ module cbfc_lg_credit_counters
                     | ({CW{write_limit[p]}} & limit_next)
                     | ({CW{write_grant[p]}} & grant_next)
                     | ({CW{keep[p]}} & counter[p]);
-      eligible[p] <= reset_n && (counter[p] > 0) && !(grant_hit[p] && grant_last);
+      eligible[p] <= reset_n
+                     && (counter[p] > 0)
+                     && !(grant_hit[p] && grant_last)
+                     && !(limit_hit[p] && limit_last);
     end
 
     // limits change only on a register write
@@ -281,6 +303,9 @@ module cbfc_lg_credit_counters
 
     last_credit_clears: assert property (@(posedge core_clk) disable iff (ready !== 1'b1)
       (grant_hit[p] && grant_last) |=> !eligible[p]);
+
+    eligible_has_credit: assert property (@(posedge core_clk) disable iff (ready !== 1'b1)
+      eligible[p] |-> (counter[p] > 0));
 
     // a grant needs a positive counter three cycles before, so no sum wraps
     counter_above_floor: assert property (@(posedge core_clk) disable iff (ready !== 1'b1)

@@ -19,8 +19,7 @@ module cbfc_lg_return_decoder
   output logic [63:0]             write_data,
 
   output logic [6:0]              field_pair,
-  input  logic [COUNT_WIDTH:0]    counter_snapshot,
-  input  logic [COUNT_WIDTH-1:0]  limit_snapshot,
+  input  logic [COUNT_WIDTH:0]    restore_room,
 
   output logic                    return_valid,
   output logic [6:0]              return_pair,
@@ -107,8 +106,10 @@ module cbfc_lg_return_decoder
   logic [14:0] distance;
   logic newer;
   logic [23:0] difference;
-  logic signed [W+1:0] headroom;
-  logic in_window;
+  logic positive;
+  logic fits;
+  logic room_open;
+  logic [W:0] restore_amount;
 
   assign is_return = (kind == KIND_HEADER) || (kind == KIND_CREDIT);
   assign is_resync = kind == KIND_RESYNC;
@@ -116,17 +117,18 @@ module cbfc_lg_return_decoder
   assign distance = sequence_number - word_sequence;
   assign newer = (distance != 15'd0) && !distance[14];
   assign difference = value - word_cum;
-  assign headroom = signed'({{2{1'b0}}, limit_snapshot}) - (W + 2)'(signed'(counter_snapshot));
+  assign positive = !difference[23] && (difference != 24'd0);
+  assign fits = (difference[23:W+1] == '0) && (difference[W:0] <= restore_room);
+  assign room_open = restore_room != '0;
 
-  // the window sees the counter of this cycle, not the updates of the edge that ends it
-  assign in_window = (difference[23:W+1] == '0)
-                     && (difference != 24'd0)
-                     && (signed'({1'b0, difference[W:0]}) <= headroom);
+  // a difference above the room restores the room and discards the rest
+  assign restore_amount = fits ? difference[W:0] : restore_room;
 
   logic accept;
   logic write;
   logic [63:0] new_word;
   logic restore;
+  logic excess;
   logic error;
   logic stale;
   logic gap;
@@ -136,6 +138,7 @@ module cbfc_lg_return_decoder
     write = 1'b0;
     new_word = word;
     restore = 1'b0;
+    excess = 1'b0;
     error = 1'b0;
     stale = 1'b0;
     gap = 1'b0;
@@ -155,14 +158,15 @@ module cbfc_lg_return_decoder
     end else begin
       write = is_return || is_resync;
       accept = is_return;
-      // the sender skips number 0 after 32767, so that step is no gap
+      // the number after 32767 is 1, because 0 is kept for the restart
       gap = (is_return || is_resync)
-            && (distance != 15'd1)
+            && ((distance != 15'd1) || (sequence_number == 15'd0))
             && !((distance == 15'd2) && (word_sequence == 15'h7fff));
       if (is_resync) begin
-        restore = in_window;
-        error = !in_window && (difference != 24'd0);
-        new_word = {1'b1, sequence_number, value, in_window ? value : word_cum};
+        restore = positive && (fits || room_open);
+        excess = positive && !fits;
+        error = difference[23];
+        new_word = {1'b1, sequence_number, value, difference[23] ? word_cum : value};
       end else begin
         new_word = {1'b1, sequence_number, word_last_resync, word_cum + value};
       end
@@ -178,13 +182,13 @@ module cbfc_lg_return_decoder
   logic clip;
   logic [5:0] events;
 
-  assign clip = accept && return_clip;
+  assign clip = (accept && return_clip) || excess;
   assign events = {is_restart, clip, error, restore, stale, gap};
 
   always_ff @(posedge core_clk) begin
     restore_valid <= reset_n && restore;
     restore_pair <= return_pair;
-    restore_diff <= difference[W:0];
+    restore_diff <= restore_amount;
     if (!core_rst_n || !reset_n || !(|events)) begin
       event_out <= '0;
     end else begin

@@ -115,8 +115,7 @@ module cbfc_link_group
 
   // return decoder
   logic [6:0] field_pair;
-  logic [W:0] counter_snapshot;
-  logic [W-1:0] limit_snapshot;
+  logic [W:0] restore_room;
   logic return_valid;
   logic [6:0] return_pair;
   logic [W+1:0] return_value;
@@ -141,8 +140,7 @@ module cbfc_link_group
     .write_address(returned_write_address),
     .write_data(returned_write_data),
     .field_pair(field_pair),
-    .counter_snapshot(counter_snapshot),
-    .limit_snapshot(limit_snapshot),
+    .restore_room(restore_room),
     .return_valid(return_valid),
     .return_pair(return_pair),
     .return_value(return_value),
@@ -173,8 +171,7 @@ module cbfc_link_group
     .ready(ready),
     .scan_en(scan_en),
     .field_pair(field_pair),
-    .counter_snapshot(counter_snapshot),
-    .limit_snapshot(limit_snapshot),
+    .restore_room(restore_room),
     .return_valid(return_valid),
     .return_pair(return_pair),
     .return_value(return_value),
