@@ -1,0 +1,17 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
+lg-001,2026-12-20,cbfc_link_group,2_place,-15.7,-26.5,-10.2,not routed,not routed,9773.3
+lg-002,2026-12-20,cbfc_link_group,2_place,10.3,0.0,-10.8,not routed,not routed,9801.3
+lg-003,2026-12-20,cbfc_link_group,2_place,40.9,0.0,-10.4,not routed,not routed,9743.0
+lg-004,2026-12-20,cbfc_link_group,2_place,55.7,0.0,-10.0,not routed,not routed,9771.3
+lg-005,2026-12-20,cbfc_link_group,2_place,32.3,0.0,-8.0,not routed,not routed,9721.6
+lg-006,2026-12-20,cbfc_link_group,2_place,79.6,0.0,-7.9,not routed,not routed,9793.7
+lg-007,2026-12-20,cbfc_link_group,2_place,91.6,0.0,-7.9,not routed,not routed,9139.2
+lg-008,2026-12-20,cbfc_link_group,2_place,71.2,0.0,-8.0,not routed,not routed,9045.4
+top-001,2026-12-20,cbfc_top,2_place,-1315.1,-2982224.5,-7.7,not routed,not routed,87863.5
+top-002,2026-12-20,cbfc_top,2_place,-637.7,-460717.8,-6.2,not routed,not routed,82738.7
+top-003,2026-12-20,cbfc_top,2_place,-707.1,-246781.7,-10.8,not routed,not routed,85978.8
+top-004,2026-12-20,cbfc_top,2_place,-903.2,-90200.9,-8.0,not routed,not routed,78820.5
+top-005,2026-12-20,cbfc_top,2_place,-1338.9,-197073.3,-8.0,not routed,not routed,80866.1
+top-006,2026-12-20,cbfc_top,2_place,-489.6,-2266.5,-8.0,not routed,not routed,78574.6
+top-007,2026-12-20,cbfc_top,2_place,-214.2,-1284.0,-8.0,not routed,not routed,78190.0
+top-008,2026-12-20,cbfc_top,2_place,-214.2,-1284.0,-8.0,not routed,not routed,78190.0
