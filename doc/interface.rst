@@ -454,11 +454,11 @@ link.
    * -
      - 4
      - clip
-     - credits of a return were discarded at the limit
+     - credits of a return or resync were discarded at the limit
    * -
      - 3
      - error
-     - a resync difference was out of range
+     - a resync difference was negative
    * -
      - 2
      - restore
@@ -470,7 +470,7 @@ link.
    * -
      - 0
      - gap
-     - a newer field skipped one or more numbers
+     - a newer field was not numbered next after its word
 
 Link layer and scheduler
 ========================
@@ -639,7 +639,7 @@ kind since the last core reset.
      - Counted when
    * - 0
      - gap
-     - a newer field skipped one or more numbers
+     - a newer field was not numbered next after its word
    * - 1
      - stale
      - a field was dropped as stale
@@ -648,10 +648,10 @@ kind since the last core reset.
      - a resync restored credits
    * - 3
      - error
-     - a resync difference was out of range
+     - a resync difference was negative
    * - 4
      - clip
-     - credits of a return were discarded at the limit
+     - credits of a return or resync were discarded at the limit
    * - 5
      - restart
      - a restart was accepted
@@ -774,12 +774,15 @@ them.
        limit). A clip is counted only when credits of the return were discarded.
    * - A limit write and a grant or return on one pair in one cycle
      - All are applied in that cycle. The counter becomes counter + (new -
-       old) - grant + value, with the return clipped at the new limit. The
-       eligibility bit follows one edge later.
+       old) - grant + value, with the return clipped at the new limit. When
+       the limit write leaves the counter at zero or below, the eligibility bit
+       is cleared at the same edge, otherwise it follows one edge later. A pick
+       made before the limit write reached the counter is still granted.
    * - A restore and any other update of its pair
-     - The restore is judged on the counter and limit one cycle before it is
-       applied. Updates in between are applied with it, and the result is
-       clipped at the limit. Such a cut is not counted as a clip.
+     - The room of a resync counts every earlier update of its pair, a restore
+       still on its way to the counter included. A positive difference above
+       the room restores the room and is counted as a clip. The counter never
+       exceeds the limit.
    * - A request and a grant on one pair in one cycle
      - Both are applied, and the request table gets count - 1.
    * - A release and a launch on one pair in one cycle

@@ -176,9 +176,10 @@ its pending count.
 
 A resync carries count and number as of its launch cycle, and no field of its
 pair that is numbered later leaves the block before it. The link layer may hold
-a header for the next cell of its link while credit and resync cells go ahead,
-but it must not send a field ahead of a resync of the same pair that was
-launched before it.
+a header for the next cell of its link while credit and resync cells of other
+pairs go ahead, but it keeps the order of the fields of each pair. A resync
+that passed a held header of its own pair would be counted as a gap, and the
+header as stale.
 
 Receiving credits
 -----------------
@@ -195,14 +196,19 @@ Incoming fields are checked against the returned word of their pair.
   value, last_resync = value, seq and start = 1, and restores nothing.
 - Once the word has a starting point, d = (seq - word seq) mod 2^15. The field
   is newer when 1 <= d <= 16,383. Any other field (d = 0 or d >= 16,384) is
-  stale and is dropped, and word and counter are unchanged. A newer field with
-  d > 1 is also counted as a gap.
+  stale and is dropped, and word and counter are unchanged. A newer field whose
+  number is not next(word seq) is also counted as a gap, so the step from
+  32,767 to 1 is no gap.
 - A newer header or credit cell adds its value to cum (modulo 2^24) and to the
   counter, clipped so that the counter does not exceed the limit. Credits
   above the limit are discarded and counted as a clip.
 - A newer resync is compared as diff = value - cum, read as a signed 24-bit
-  number. A diff from 1 to (limit - counter) is restored. The counter gets diff
-  and the word gets cum = value. A diff of 0 changes nothing else. Any other
+  number. The room is the limit minus the counter, with every earlier field,
+  grant and limit write of the pair applied, a restore still on its way to the
+  counter included, and never less than 0. A diff from 1 to the room is
+  restored in full (a restore). A larger positive diff restores the room and
+  discards the rest (a clip, and a restore when the room is above 0). In both
+  cases the word gets cum = value. A diff of 0 changes nothing else. A negative
   diff is counted as an error and changes neither counter nor cum. Whenever the
   resync is accepted the word gets the new seq and last_resync = value.
 
@@ -231,12 +237,13 @@ meet.
 
 A pair is eligible while its counter is above zero. A grant that takes the last
 credit clears the eligibility bit at the same edge, so the next pick does not
-see the pair. After any other update the eligibility bit follows the counter one
-edge later. Returns and restores only raise a counter. A limit write that
-leaves the counter at zero or below can still be followed by one grant of the
-pair, which takes the counter one lower, because the pick works from
-eligibility bits up to two edges old. Software that lowers a limit allows for
-that cell.
+see the pair. So does a limit write whose result (counter - grant + new - old,
+before a return or restore at that edge) is zero or below. After any other
+update the eligibility bit follows the counter one edge later. Returns and
+restores only raise a counter. A pick made before a limit write reaches the
+counter is still granted, so a limit lowered in mid-traffic can be followed by
+one more grant of the pair, at most three edges after the limit edge. Software
+that lowers a limit allows for that cell.
 
 Picker
 ------
@@ -285,11 +292,17 @@ once the peer has received a restart on all pairs (the procedure is in
 not carry pending credits, none of them is lost when the peer takes the restart
 without restoring.
 
+Software counts only restarts that were sent after the reset it is confirming.
+A restart still in flight across a second reset would otherwise clear the hold
+too early, and the next field would be judged against the old word.
+
 A side whose core was reset has counters at zero, while the peer's buffers may
 still hold cells that it sent before the reset. Their credits come back as
-returns. Software therefore keeps the limits at zero until the peer's buffers
-have drained and their returns have arrived. Those returns are clipped at the
-zero limit and counted, and the limits are written after that.
+returns. Software therefore keeps the limits at zero until the peer has drained
+(no cells in flight, buffers and pending counts empty) and a resync of the pair
+has arrived since. Those returns are clipped at the zero limit and counted, and
+the limits are written after that. A limit written earlier would give credits
+that the next resync restores a second time.
 
 Credits that were pending at a side when its core was reset are lost to the
 peer's counters, and so are its headers that reach the peer after the restart
