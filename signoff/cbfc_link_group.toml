@@ -1,0 +1,43 @@
+include = "signoff/cbfc_link_group.limits.toml"
+design = "designs/cbfc_link_group.json"
+
+[files]
+synth = "build/cbfc_link_group/synth.v"
+def = "build/cbfc_link_group/5_final.def"
+gds = "build/cbfc_link_group/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cbfc_link_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbfc_link_group_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# budgets against the top's distribution and port registers
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
