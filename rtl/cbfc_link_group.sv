@@ -27,6 +27,14 @@ module cbfc_link_group
 
   // reset tree and bank clear
   // outputs and clear_done fall at the first edge of a reset, before the tree reaches the units
+  // registered beside the pin, so that the port drives one flop and its hold
+  // buffers stay off the input gating
+  logic pin_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    pin_reset_n <= core_rst_n;
+  end
+
   logic [5:0] reset_n;
   logic clearing;
   logic [5:0] clear_address;
@@ -36,13 +44,13 @@ module cbfc_link_group
     .BRANCHES(6)
   ) u_reset_tree (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(pin_reset_n),
     .reset_n(reset_n)
   );
 
   cbfc_lg_bank_clear u_bank_clear (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(pin_reset_n),
     .reset_n(reset_n[0]),
     .clearing(clearing),
     .clear_address(clear_address),
@@ -62,7 +70,7 @@ module cbfc_link_group
 
   cbfc_lg_input_register u_input_register (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(pin_reset_n),
     .ready(ready),
     .credit_in(credit_in),
     .release_in(release_in),
@@ -127,7 +135,7 @@ module cbfc_link_group
 
   cbfc_lg_return_decoder u_return_decoder (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(pin_reset_n),
     .reset_n(reset_n[1]),
     .credit_field(credit_q),
     .read_enable_even(returned_read_even),
@@ -208,7 +216,7 @@ module cbfc_link_group
 
   cbfc_lg_picker u_picker (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(pin_reset_n),
     .reset_n(reset_n[4]),
     .ready(ready),
     .eligible(eligible),
@@ -262,7 +270,7 @@ module cbfc_link_group
   // release counter
   cbfc_lg_release_counter u_release_counter (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(pin_reset_n),
     .reset_n(reset_n[5]),
     .restart_hold(restart_hold_q),
     .release_valid(release_q[15]),

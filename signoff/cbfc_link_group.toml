@@ -41,3 +41,13 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# the top's SRAMs, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["limit_in[12]", "limit_in[13]", "limit_in[14]", "limit_in[15]"]
+reason = "limit_in carries 16 bits for every counter width, and the bits at and above COUNT_WIDTH (12) are zero"
