@@ -15,6 +15,9 @@ else
 RUN_STAGE = $(ROUTER_TOOL) -no_splash -threads $(NUM_THREADS) -exit
 endif
 
+# clock trunk nets held to their layers by the router's own per-net range
+export NET_LAYERS_HOOK := tools/net_layers.tcl
+
 # equivalence of the partition's placed netlist with its rtl, scan outputs off both sides and scan_en held low;
 # the checker takes no path through a link, so it runs in the real folder with its inputs one folder below
 EQUIV_DIR = $(realpath $(BUILD))/$(PARTITION)/equivalence
