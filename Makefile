@@ -1,12 +1,16 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
 NUM_THREADS ?= 8
 BUILD := build
 PARTITION := cbfc_link_group
 TOP := cbfc_top
+LEVELS := $(PARTITION) $(TOP)
 
 include flow/kit.mk
 include tools/tools.mk
+include tools/four_state.mk
+include verify.mk
 
 export NUM_THREADS
 
@@ -16,17 +20,23 @@ RTL_$(TOP) := $(RTL_$(PARTITION)) rtl/cbfc_sram_256x64.sv $(sort $(wildcard rtl/
 
 SDC_$(PARTITION) ?= constraints/$(PARTITION)_func.sdc
 SDC_$(TOP) ?= constraints/$(TOP)_func.sdc
+SDC_FILES_$(PARTITION) = $(SDC_$(PARTITION)) constraints/grade.tcl
+SDC_FILES_$(TOP) = $(SDC_$(TOP)) constraints/grade.tcl
 
-MACRO_LEFS_$(PARTITION) := $(REGFILE_LEF)
-MACRO_LIBS_$(PARTITION) := $(REGFILE_LIB)
+# macros, the partition's timing views by corner
 VIEWS := $(BUILD)/$(PARTITION)/views
+CORNER_NAMES := slow fast typical
+MACRO_LEFS_$(PARTITION) := $(REGFILE_LEF)
 MACRO_LEFS_$(TOP) := $(RAM_LEF) $(VIEWS)/$(PARTITION).lef
-MACRO_LIBS_$(TOP) := $(RAM_LIB) $(VIEWS)/$(PARTITION)_slow.lib
+$(foreach corner,$(CORNER_NAMES),$(eval MACRO_LIBS_$(PARTITION)_$(corner) := $(REGFILE_LIB)))
+$(foreach corner,$(CORNER_NAMES),$(eval MACRO_LIBS_$(TOP)_$(corner) := $(RAM_LIB) $(VIEWS)/$(PARTITION)_$(corner).lib))
+MACRO_GDS_$(TOP) := $(BUILD)/$(PARTITION)/5_final.gds
 
-.PHONY: all ci ci-flow equivalence synth-% floorplan-% place-% views check-floorplan-% image-% clean-%
+.PHONY: all ci ci-flow equivalence synth-% floorplan-% place-% cts-% route-% final-% gds-% views check-floorplan-% \
+        image-% clean-% FORCE
 .SECONDEXPANSION:
 
-all: place-$(TOP)
+all: $(foreach level,$(LEVELS),final-$(level) gds-$(level) image-$(level)) views
 
 # ci: the partition through placement under the stage checks, its floorplan and scan targets, and its equivalence;
 # the test bench and model targets join CI_TARGETS where they are defined
@@ -42,41 +52,124 @@ ci-flow:
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
 place-%: $(BUILD)/%/2_place.odb ;
+cts-%: $(BUILD)/%/3_cts.odb ;
+route-%: $(BUILD)/%/4_route.odb ;
+final-%: $(BUILD)/%/5_final.odb ;
+gds-%: $(BUILD)/%/5_final.gds ;
 
-# environment of each step
+# environment of each step; the layout after placement is repaired and timed at two corners
 stage_env = CORNER=slow DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports SDC_FILE=$(SDC_$(1)) \
-            MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIB_FILES="$(MACRO_LIBS_$(1))"
+            MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIB_FILES="$(MACRO_LIBS_$(1)_slow)" \
+            $(foreach corner,$(CORNER_NAMES),$(call uc,$(corner))_MACRO_LIB_FILES="$(MACRO_LIBS_$(1)_$(corner))")
+corner_env = $(call stage_env,$(1)) CORNERS="slow fast"
+uc = $(shell echo $(1) | tr a-z A-Z)
+
+# content stamps: a stage is redone when the sum of its inputs and settings changes, whatever the files' dates;
+# the stamp is rewritten only then, so a touched file with the same content redoes nothing
+FORCE:
+define write_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+LAYOUT_COMMON = flow/common.tcl flow/$$*_settings.tcl $$(SDC_FILES_$$*) $(if $(CI_FLOW),tools/ci_checks.tcl)
+TIMING_LIBS = $$(MACRO_LIBS_$$*_slow) $$(MACRO_LIBS_$$*_fast)
 
 # synthesis, the top with its partitions as black boxes
-$(BUILD)/$(PARTITION)/synth.v: $(RTL_$(PARTITION)) $(SDC_$(PARTITION)) constraints/grade.tcl tools/synth.tcl
-	mkdir -p $(@D)/logs
-	$(call stage_env,$(PARTITION)) OUT_DIR=$(@D) RTL_FILES="$(RTL_$(PARTITION))" $(SYNTHESIZE) > $(@D)/logs/synth.log 2>&1 || (tail -20 $(@D)/logs/synth.log; false)
-	$(call synth_summary,$(@D)/logs/synth.log)
+SYNTH_ENV_$(PARTITION) = $(call stage_env,$(PARTITION)) RTL_FILES="$(RTL_$(PARTITION))"
+SYNTH_ENV_$(TOP) = $(call stage_env,$(TOP)) MACRO_LIB_FILES="$(RAM_LIB)" KEEP_HIERARCHY=1 RTL_FILES="$(RTL_$(TOP))" \
+                   BLACKBOXES=$(PARTITION)
 
-$(BUILD)/$(TOP)/synth.v: $(RTL_$(TOP)) $(SDC_$(TOP)) constraints/grade.tcl tools/synth.tcl
+$(BUILD)/%/stamps/synth: $$(RTL_$$*) $$(SDC_FILES_$$*) tools/synth.tcl FORCE
+	$(call write_stamp,$(SYNTH_ENV_$*))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 	mkdir -p $(@D)/logs
-	$(call stage_env,$(TOP)) MACRO_LIB_FILES="$(RAM_LIB)" KEEP_HIERARCHY=1 OUT_DIR=$(@D) RTL_FILES="$(RTL_$(TOP))" BLACKBOXES=$(PARTITION) $(SYNTHESIZE) > $(@D)/logs/synth.log 2>&1 || (tail -20 $(@D)/logs/synth.log; false)
+	$(SYNTH_ENV_$*) OUT_DIR=$(@D) $(SYNTHESIZE) > $(@D)/logs/synth.log 2>&1 || (tail -20 $(@D)/logs/synth.log; false)
 	$(call synth_summary,$(@D)/logs/synth.log)
 
 # floorplan, power grid and scan swap
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v $$(MACRO_LEFS_$$*) flow/floorplan_$$(subst cbfc_,,$$*).tcl \
-    flow/power_grid_$$(subst cbfc_,,$$*).tcl flow/$$*_settings.tcl flow/common.tcl flow/tracks.tcl flow/scan_swap.tcl
+$(BUILD)/%/stamps/floorplan: $(BUILD)/%/synth.v $$(MACRO_LEFS_$$*) flow/floorplan_$$(subst cbfc_,,$$*).tcl \
+    flow/power_grid_$$(subst cbfc_,,$$*).tcl flow/tracks.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) $$(MACRO_LIBS_$$*_slow) FORCE
+	$(call write_stamp,$(call stage_env,$*) $(CI_FLOW))
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/stamps/floorplan
 	mkdir -p $(@D)/logs
 	$(call stage_env,$*) $(RUN_STAGE) flow/floorplan_$(subst cbfc_,,$*).tcl > $(@D)/logs/1_floorplan.log 2>&1 || (tail -20 $(@D)/logs/1_floorplan.log; false)
 
 # placement and scan chains
-$(BUILD)/%/2_place.odb: $(BUILD)/%/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl flow/check_design.tcl
+$(BUILD)/%/stamps/place: $(BUILD)/%/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/cell_bus.tcl \
+    flow/report_placement.tcl flow/check_design.tcl $(LAYOUT_COMMON) $$(MACRO_LIBS_$$*_slow) FORCE
+	$(call write_stamp,$(call stage_env,$*) $(CI_FLOW))
+
+$(BUILD)/%/2_place.odb: $(BUILD)/%/stamps/place
 	$(call stage_env,$*) $(RUN_STAGE) flow/place.tcl > $(@D)/logs/2_place.log 2>&1 || (tail -20 $(@D)/logs/2_place.log; false)
 	grep "^placement:" $(@D)/logs/2_place.log
 
-# partition views for the top
-views: $(VIEWS)/$(PARTITION).lef ;
-$(VIEWS)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/2_place.odb flow/write_abstract.tcl
-	mkdir -p $(@D)
-	$(call stage_env,$(PARTITION)) VIEWS_DIR=$(@D) TIMING_VIEWS=1 $(RUN_STAGE) flow/write_abstract.tcl > $(BUILD)/$(PARTITION)/logs/views.log 2>&1 || (tail -20 $(BUILD)/$(PARTITION)/logs/views.log; false)
-$(VIEWS)/$(PARTITION)_slow.lib: $(VIEWS)/$(PARTITION).lef ;
+# clock tree, then timing repair at both corners
+$(BUILD)/%/stamps/cts: $(BUILD)/%/2_place.odb flow/cts.tcl flow/report_stage.tcl $(LAYOUT_COMMON) $(TIMING_LIBS) FORCE
+	$(call write_stamp,$(call corner_env,$*))
 
-$(BUILD)/$(TOP)/1_floorplan.odb: $(VIEWS)/$(PARTITION).lef
+$(BUILD)/%/3_cts.odb: $(BUILD)/%/stamps/cts
+	$(call corner_env,$*) $(RUN_STAGE) flow/cts.tcl > $(@D)/logs/3_cts.log 2>&1 || (tail -20 $(@D)/logs/3_cts.log; false)
+	grep "^cts:" $(@D)/logs/3_cts.log
+
+# global route, antennas, detailed route
+$(BUILD)/%/stamps/route: $(BUILD)/%/3_cts.odb flow/route.tcl flow/report_stage.tcl $(NET_LAYERS_HOOK) $(LAYOUT_COMMON) \
+    $(TIMING_LIBS) FORCE
+	$(call write_stamp,$(call corner_env,$*))
+
+$(BUILD)/%/4_route.odb: $(BUILD)/%/stamps/route
+	$(call corner_env,$*) $(RUN_STAGE) flow/route.tcl > $(@D)/logs/4_route.log 2>&1 || (tail -20 $(@D)/logs/4_route.log; false)
+	grep "^global_route:\|^route:" $(@D)/logs/4_route.log
+
+# fill, extraction and the final netlist
+$(BUILD)/%/stamps/final: $(BUILD)/%/4_route.odb flow/final.tcl flow/report_stage.tcl $(LAYOUT_COMMON) $(TIMING_LIBS) FORCE
+	$(call write_stamp,$(call corner_env,$*))
+
+$(BUILD)/%/5_final.odb: $(BUILD)/%/stamps/final
+	$(call corner_env,$*) $(RUN_STAGE) flow/final.tcl > $(@D)/logs/5_final.log 2>&1 || (tail -20 $(@D)/logs/5_final.log; false)
+	grep "^final:" $(@D)/logs/5_final.log
+
+$(BUILD)/%/5_final.def $(BUILD)/%/5_final.v $(BUILD)/%/5_final.spef: $(BUILD)/%/5_final.odb ;
+
+# layout stream: the routed design with the cells' layouts, and at the top the partitions' own streams
+$(BUILD)/%/stamps/gds: $(BUILD)/%/5_final.def flow/merge_gds.py $(SC_GDS) $$(MACRO_GDS_$$*) $(TECH_LEF) $(SC_LEF) \
+    $$(MACRO_LEFS_$$*) FORCE
+	$(call write_stamp,$(MACRO_GDS_$*))
+
+$(BUILD)/%/5_final.gds: $(BUILD)/%/stamps/gds
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/$*/5_final.def --tech $(LAYER_TECH) --lef $(TECH_LEF) $(SC_LEF) \
+	  $(MACRO_LEFS_$*) --gds $(SC_GDS) $(MACRO_GDS_$*) --allow-empty 'fake.*' -o $@ > $(@D)/logs/gds.log 2>&1 \
+	  || (tail -20 $(@D)/logs/gds.log; false)
+	tail -1 $(@D)/logs/gds.log
+
+# partition views for the top, from the routed partition; each corner's timing in a session of its own,
+# from a copy of the constraints without port drivers, which the model would count into its arcs
+views: $(VIEWS)/$(PARTITION).lef $(foreach corner,$(CORNER_NAMES),$(VIEWS)/$(PARTITION)_$(corner).lib) ;
+
+$(VIEWS)/stamps/lef: $(BUILD)/$(PARTITION)/5_final.odb flow/write_abstract.tcl flow/common.tcl \
+    flow/$(PARTITION)_settings.tcl FORCE
+	$(call write_stamp,$(call stage_env,$(PARTITION)))
+
+$(VIEWS)/$(PARTITION).lef: $(VIEWS)/stamps/lef
+	$(call stage_env,$(PARTITION)) VIEWS_DIR=$(@D) $(RUN_STAGE) flow/write_abstract.tcl \
+	  > $(BUILD)/$(PARTITION)/logs/view_lef.log 2>&1 || (tail -20 $(BUILD)/$(PARTITION)/logs/view_lef.log; false)
+
+$(VIEWS)/sdc/$(PARTITION)_func.sdc: $(SDC_FILES_$(PARTITION))
+	mkdir -p $(@D)
+	grep -v "set_driving_cell" $< > $@
+	cp constraints/grade.tcl $(@D)/grade.tcl
+
+$(VIEWS)/stamps/%: $(BUILD)/$(PARTITION)/5_final.odb $(BUILD)/$(PARTITION)/5_final.spef flow/write_timing_view.tcl \
+    flow/common.tcl flow/$(PARTITION)_settings.tcl $(VIEWS)/sdc/$(PARTITION)_func.sdc FORCE
+	$(call write_stamp,$(call stage_env,$(PARTITION)) CORNER=$*)
+
+$(VIEWS)/$(PARTITION)_%.lib: $(VIEWS)/stamps/%
+	$(call stage_env,$(PARTITION)) CORNER=$* SDC_FILE=$(VIEWS)/sdc/$(PARTITION)_func.sdc VIEWS_DIR=$(@D) \
+	  $(RUN_STAGE) flow/write_timing_view.tcl > $(BUILD)/$(PARTITION)/logs/view_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(PARTITION)/logs/view_$*.log; false)
 
 # floorplan and scan targets
 check-floorplan-%: $(BUILD)/%/2_place.def
@@ -92,7 +185,8 @@ clean-%:
 
 .SECONDARY:
 
-# pictures
-image-%: $(BUILD)/%/2_place.def
-	IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/$*/2_place.png MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+# pictures of the routed levels, about 1000 pixels wide
+image-%: $(BUILD)/%/5_final.png ;
+$(BUILD)/%/5_final.png: $(BUILD)/%/5_final.def flow/save_image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)

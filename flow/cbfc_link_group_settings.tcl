@@ -20,8 +20,28 @@ set strap_pitch 5.4
 # scan
 set scan_chains {0 1 2 3}
 set scan_clock_sources {}
+set scan_loops 0
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*}
 set place_density 0.62
 set wns_goal -56
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 60
+set clock_max_slew 30
+set tree_macro_pins {fakeregfile_64x64 {rclk wclk}}
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cell ICGx5_ASAP7_75t_L
+set clock_band_fanout 4
+set clock_band_buffer BUFx12_ASAP7_75t_L
+set hold_margin 12
+
+# routing
+set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2}
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

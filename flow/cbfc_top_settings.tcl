@@ -10,9 +10,9 @@ set tap_distance 25
 # placement regions by instance name, the rest of the top's cells in the west region
 set channel_modules {
   south {u_south_ports.}
-  middle {u_distribution.}
+  middle {u_distribution. u_reset.middle_reset u_reset.partition_reset}
   north {u_north_ports.}
-  east {u_cell_stage2.}
+  east {u_cell_stage2. u_reset.east_reset u_reset.cell_east_reset}
 }
 
 # routing layers
@@ -29,8 +29,39 @@ set upper_strap_pitch 12.96
 # scan
 set scan_chains {16 17 18 19}
 set scan_clock_sources {u_axi_clock_gate}
+set scan_loops 1
+set scan_port_heights {16 0.167 17 0.53 18 0.833 19 0.22}
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*}
 set place_density 0.6
 set wns_goal -56
+
+# cell bus
+set bus_registers {u_cell_stage1.g_slice*.data* u_cell_stage1.valid_out*}
+set bus_buffer BUFx12f_ASAP7_75t_L
+
+# clock tree
+set clock_wire_layer M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 60
+set clock_max_slew 30
+set clock_root_path {58.0 106.92 156.0 106.92 254.0 106.92}
+# the taps' chains carry extra buffers where a region's tree is shallower than the partitions' own
+set clock_taps {
+  west {141.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
+  east {355.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92}
+  south {254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4}
+  north {254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4}
+  middle {254.0 106.92}
+}
+set tree_macro_pins {fakeram_256x64 {clk}}
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 12
+
+# routing
+set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -4,9 +4,21 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 set_thread_count $::env(NUM_THREADS)
 
+# one corner, or several under CORNERS, each with its macros' views
 proc read_libraries {} {
-  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-    read_liberty $lib
+  set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $::env(CORNER)}]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set name [string toupper $corner]
+    foreach lib [concat $::env(${name}_LIB_FILES) $::env(${name}_MACRO_LIB_FILES)] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
   set_dont_use $::dont_use_cells
 }

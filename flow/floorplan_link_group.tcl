@@ -63,6 +63,13 @@ place_pins {*}$groups -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
+# m6 belongs to the top over the partition, except the clock band across the middle
+set band_bottom [expr {($die_height - $clock_band_height) / 2}]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach {y0 y1} [list 0 $band_bottom [expr {$band_bottom + $clock_band_height}] $die_height] {
+  odb::dbObstruction_create $block $m6 0 [dbu $y0] [dbu $die_width] [dbu $y1]
+}
+
 source flow/scan_swap.tcl
 set stage floorplan
 run_hook STAGE_HOOK

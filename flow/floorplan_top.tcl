@@ -134,6 +134,15 @@ foreach region [$block getRegions] {
 set ports [lmap port [get_ports *] {get_full_name $port}]
 set middle_y [expr {round(($south_y + $partition_height + $north_y) / 2 / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name core_clk -layer M4 -location [list 0 $middle_y] -force_to_die_boundary
+set excluded [list left:[expr {$middle_y - 2}]-[expr {$middle_y + 2}]]
+
+# scan ports of the top's own chains beside the stripes that the chains loop through
+foreach {chain height} $scan_port_heights {
+  set y [expr {round($height * $die_height / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M4 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M4 -location [list 0 [expr {$y + 0.48}]] -force_to_die_boundary
+  lappend excluded left:[expr {$y - 0.5}]-[expr {$y + 1}]
+}
 foreach {edge patterns} {
   bottom {s_credit_in* s_release_in* s_credit_out* s_ready}
   top {n_request* n_grant* n_ready}
@@ -144,10 +153,12 @@ foreach {edge patterns} {
   foreach pattern $patterns {
     lappend names {*}[lsearch -all -inline -glob $ports $pattern]
   }
+  foreach {chain height} $scan_port_heights {
+    set names [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $names "scan_in\[$chain\]"] "scan_out\[$chain\]"]
+  }
   set_io_pin_constraint -pin_names $names -region $edge:*
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 \
-  -exclude left:[expr {$middle_y - 2}]-[expr {$middle_y + 2}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 {*}[concat {*}[lmap range $excluded {list -exclude $range}]]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 

@@ -10,8 +10,12 @@ if {[llength [[ord::get_db_block] getRegions]]} {
 global_placement {*}$placement_options
 source flow/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
+if {[info exists bus_registers]} {
+  source flow/cell_bus.tcl
+}
 
-# electrical repair and legal placement
+# a buffer on every port, then electrical repair and legal placement
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 join_regions

@@ -4,8 +4,11 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells and blocks only, the grid and the region boxes would hide them
+# the region boxes would hide the cells
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
-save_image -resolution 0.12 -display_option {Layers/* false} $::env(IMAGE_PNG)
+
+# about 1000 pixels across the die
+set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 1000}] $::env(IMAGE_PNG)

@@ -102,25 +102,46 @@ proc scan_port_net {name} {
   return $net
 }
 
-# chains in bands from west to east, each snaking down and up in columns
+# registers from west to east, snaking down and up in columns
 set column_width 2.0
+proc snake {registers} {
+  set ordered {}
+  foreach register $registers {
+    lassign $register inst x y
+    set column [expr {int([microns $x] / $::column_width)}]
+    set key [expr {$column % 2 ? $y : -$y}]
+    lappend ordered [list $inst $column $key]
+  }
+  set ordered [lsort -integer -index 2 $ordered]
+  return [lsort -integer -index 1 $ordered]
+}
+
+proc port_y {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# chains in bands from west to east; with scan loops, in stripes from south to north in the order of their
+# ports, each going east along the lower half of its stripe and back along the upper half, so that both ends
+# lie beside the ports on the west edge
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach domain $domain_names {
   set chains [dict get $shares $domain]
   set registers [lsort -integer -index 1 [dict get $domains $domain]]
+  if {$scan_loops} {
+    set chains [lsort -command {apply {{a b} {expr {[port_y "scan_in\[$a\]"] - [port_y "scan_in\[$b\]"]}}}} $chains]
+    set registers [lsort -integer -index 2 $registers]
+  }
   set per_chain [expr {int(ceil(double([llength $registers]) / [llength $chains]))}]
   foreach chain $chains {
     set band [lrange $registers 0 [expr {$per_chain - 1}]]
     set registers [lrange $registers $per_chain end]
-    set ordered {}
-    foreach register $band {
-      lassign $register inst x y
-      set column [expr {int([microns $x] / $column_width)}]
-      set key [expr {$column % 2 ? $y : -$y}]
-      lappend ordered [list $inst $column $key]
+    if {$scan_loops} {
+      set half [expr {[llength $band] / 2}]
+      set ordered [concat [snake [lrange $band 0 [expr {$half - 1}]]] [lreverse [snake [lrange $band $half end]]]]
+    } else {
+      set ordered [snake $band]
     }
-    set ordered [lsort -integer -index 2 $ordered]
-    set ordered [lsort -integer -index 1 $ordered]
 
     # start at the end nearer the scan input pin
     set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
@@ -149,7 +170,9 @@ foreach domain $domain_names {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
     set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-    $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [dbu 1.0]}]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [dbu 1.0])}] \
+      [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [dbu 1.0])}]
     $buffer setPlacementStatus PLACED
     puts "scan chain $chain: [llength $ordered] registers of $domain"
   }

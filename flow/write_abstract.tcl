@@ -1,6 +1,5 @@
 source flow/common.tcl
-read_stage $results/2_place.odb
-estimate_parasitics -placement
+read_stage $results/5_final.odb
 set views $::env(VIEWS_DIR)
 
 # m1 to m5 closed over the die, m6 left to the top but for the clock band, mirrored copies allowed
@@ -16,11 +15,11 @@ close $file
 if {[string first "\n  OBS\n" $text] < 0} {
   error "$lef has no obstructions"
 }
+
+# the abstract closes m6 over the whole die, since the band's wires and blockages occupy it
+regsub -all {\n    LAYER M6 ;\n(     RECT [^\n]*\n)+} $text "\n" text
 set text [string map [list "\n  OBS\n" "\n  OBS\n$band\n" "CLASS BLOCK ;\n" "CLASS BLOCK ;\n  SYMMETRY X Y ;\n"] $text]
 set file [open $lef w]
 puts -nonewline $file $text
 close $file
 
-# slow corner timing model, ideal clock as placed, the scan enable held low as in sign-off
-set_case_analysis 0 [get_ports scan_en]
-write_timing_model -library_name $::env(DESIGN)_slow $views/$::env(DESIGN)_slow.lib

@@ -15,3 +15,14 @@ top-005,2026-12-20,cbfc_top,2_place,-1338.9,-197073.3,-8.0,not routed,not routed
 top-006,2026-12-20,cbfc_top,2_place,-489.6,-2266.5,-8.0,not routed,not routed,78574.6
 top-007,2026-12-20,cbfc_top,2_place,-214.2,-1284.0,-8.0,not routed,not routed,78190.0
 top-008,2026-12-20,cbfc_top,2_place,-214.2,-1284.0,-8.0,not routed,not routed,78190.0
+lg-009,2026-12-20,cbfc_link_group,3_cts,37.3,0.0,12.0,not routed,not routed,9512.5
+lg-010,2026-12-20,cbfc_link_group,4_route,45.3,0.0,9.8,0 (6 gcell edges over the adjusted capacity),0,9619.2
+lg-011,2026-12-20,cbfc_link_group,5_final,38.7,0.0,10.3,0 (6 gcell edges over the adjusted capacity),0,9601.2
+lg-012,2026-12-20,cbfc_link_group,5_final,37.5,0.0,9.4,0 (4 gcell edges over the adjusted capacity),0,9617.0
+top-009,2026-12-20,cbfc_top,2_place,-374.9,-4656.3,-10.7,not routed,not routed,77876.6
+top-010,2026-12-20,cbfc_top,2_place,-368.8,-4488.4,-9.7,not routed,not routed,77884.6
+top-011,2026-12-20,cbfc_top,4_route,-527.6,-236489.6,-455.5,not recorded,0,79715.3
+top-012,2026-12-20,cbfc_top,4_route,-384.6,-161113.3,-520.7,120 gcell edges over the adjusted capacity,70510,80925.8
+top-013,2026-12-20,cbfc_top,5_final,-69.8,-374.4,-26.8,0 (81 gcell edges over the adjusted capacity),0,80188.6
+lg-013,2026-12-20,cbfc_link_group,5_final,71.0,0.0,10.6,0 (1 gcell edge over the adjusted capacity),0,9697.0
+top-014,2026-12-20,cbfc_top,5_final,-112.0,-644.7,-24.8,0 (188 gcell edges over the adjusted capacity),0,80210.0

@@ -1,0 +1,54 @@
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--tech", required=True, help="layer technology file with the LEF and DEF layer map")
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--gds", nargs="+", required=True, help="cell and block layouts")
+parser.add_argument("--allow-empty", default="", help="pattern of cells that may have no layout")
+parser.add_argument("-o", "--output", required=True)
+args = parser.parse_args()
+
+# routed design with the kit's layer map
+technology = db.Technology()
+technology.load(args.tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = args.lef
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(args.def_file, options)
+top = layout.top_cell()
+print(f"{top.name}: {layout.cells()} cells from the DEF")
+
+# placed masters lose the LEF shapes and take the streams' own; vias keep theirs
+masters = {}
+for cell in top.each_child_cell():
+    child = layout.cell(cell)
+    if not child.name.upper().startswith("VIA"):
+        child.clear()
+        masters[child.name] = child.cell_index()
+
+# streams into the same cells, unused library cells dropped
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for stream in args.gds:
+    layout.read(stream, merge)
+    print(f"read {stream}")
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+empty = sorted(name for name, index in masters.items() if layout.cell(index).is_empty())
+allowed = re.compile(args.allow_empty) if args.allow_empty else None
+missing = [name for name in empty if not (allowed and allowed.fullmatch(name))]
+for name in empty:
+    print(f"{name}: no layout{'' if name in missing else ', allowed'}")
+if missing:
+    sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}")
+
+layout.write(args.output)
+print(f"{args.output}: {len(masters)} masters, {len(empty)} without layout")

@@ -1,0 +1,57 @@
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CHECK_LEVELS := $(PARTITION) $(TOP)
+
+.PHONY: bench model function-% early-% checks scan-shift-% flat-timing slvt-share clock-trunk-% clock-tree-% \
+  signoff signoff-%
+
+# bench, mutants and coverage by the sign-off command, each level in a folder of its own
+bench:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/bench
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/ci/$*-function
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# constraints and taps before routing: the placed partition, the top's synthesized netlist
+early-$(PARTITION): $(BUILD)/$(PARTITION)/2_place.def
+	$(SIGNOFF) run signoff/$(PARTITION).toml --early $< --out $(BUILD)/ci/$(PARTITION)-early
+
+early-$(TOP): $(BUILD)/$(TOP)/synth.v views
+	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/ci/$(TOP)-early
+
+CI_TARGETS += $(addprefix function-,$(CHECK_LEVELS)) early-$(PARTITION)
+
+# own checks on the routed levels
+scan-shift-%: $(BUILD)/%/5_final.v
+	python3 scripts/scan_shift.py --level $* --netlist $< --partition-netlist $(BUILD)/$(PARTITION)/5_final.v --threads 2
+
+flat-timing: $(BUILD)/$(TOP)/5_final.v $(BUILD)/$(PARTITION)/5_final.v
+	CORNER=slow sta -no_splash -threads 1 -exit scripts/flat_timing.tcl
+	CORNER=fast sta -no_splash -threads 1 -exit scripts/flat_timing.tcl
+
+slvt-share: $(BUILD)/$(TOP)/5_final.def $(BUILD)/$(PARTITION)/5_final.def
+	python3 scripts/slvt_share.py $(BUILD)/$(TOP)/5_final.def $(BUILD)/$(PARTITION)/5_final.def:4
+
+clock-trunk-%: $(BUILD)/%/5_final.def
+	python3 scripts/clock_trunk.py $< --level $* | tee $(BUILD)/$*/clock_trunk.rpt
+
+clock-tree-%:
+	CLOCK_TREE_LEVEL=$* openroad -no_splash -threads 1 -exit scripts/clock_tree.tcl
+
+checks: xcheck $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) clock-trunk-$(level) clock-tree-$(level)) \
+  clock-tree-flat flat-timing slvt-share
+
+# whole sign-off, one level at a time, partition first
+signoff-%: all
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-$(PARTITION) || status=1; \
+	$(MAKE) signoff-$(TOP) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
