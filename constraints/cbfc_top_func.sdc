@@ -64,3 +64,9 @@ set_input_delay {*}$core_outside -max 555 [get_ports {core_rst_n aclk_phase scan
 set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n aclk_phase scan_en scan_in*}]
 set_output_delay {*}$core_outside -max 555 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# scan ports in func
+# in this mode no scan flop takes its scan input and scan_out carries no functional data, so setup from
+# scan_in and to scan_out is false here; shift mode times these ports at 10 ns, and hold stays
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
