@@ -19,6 +19,7 @@ module cbfc_top_sequence_check
   logic [2:0]  resync_priority;
   logic        resync_restart;
   logic [15:0] known;
+  logic [15:0] last_restart;
   logic [15:0] seen;
   logic [2:0]  expected [16];
   logic [15:0] arrival;
@@ -33,18 +34,24 @@ module cbfc_top_sequence_check
     resync_restart <= (field_sequence == '0);
   end
 
-  // priorities must rotate 0 to 7 on every link
+  // priorities must rotate 0 to 7 on every link; only the first restart after
+  // other resyncs may start the rotation afresh, so lost restarts still show
   for (genvar l = 0; l < 16; l++) begin : g_link
     assign arrival[l] = resync_valid && (resync_link == l);
-    assign out_of_turn[l] = arrival[l] && known[l] && !resync_restart && (resync_priority != expected[l]);
+    assign out_of_turn[l] = arrival[l]
+                            && known[l]
+                            && !(resync_restart && !last_restart[l])
+                            && (resync_priority != expected[l]);
     assign missing[l] = deadline_end && !seen[l] && !arrival[l];
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         known[l] <= 1'b0;
+        last_restart[l] <= 1'b0;
         expected[l] <= '0;
       end else if (arrival[l]) begin
         known[l] <= 1'b1;
+        last_restart[l] <= resync_restart;
         expected[l] <= resync_priority + 1'b1;
       end
     end
