@@ -1,0 +1,69 @@
+{
+  "top": "cbfc_link_group",
+  "files": [
+    "rtl/cbfc_pkg.sv",
+    "rtl/cbfc_clock_gate.sv",
+    "rtl/cbfc_lg_*.sv",
+    "rtl/cbfc_regfile_64x64.sv",
+    "rtl/cbfc_link_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cbfc_tb",
+    "files": [
+      "rtl/cbfc_top_*.sv",
+      "rtl/cbfc_sram_256x64.sv",
+      "rtl/cbfc_top.sv",
+      "model/cbfc_ref_model.sv",
+      "tb/cbfc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=loss",
+      "+test=stale",
+      "+test=limits",
+      "+test=order",
+      "+test=restart",
+      "+test=stats",
+      "+test=cellbus",
+      "+test=latency"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cbfc_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeregfile_64x64",
+      "model": "tb/models/fakeregfile_64x64.v"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "tb/models/fakeram_256x64.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,2928 @@
+`timescale 1ns/1ps
+
+module cbfc_tb;
+
+  import cbfc_pkg::*;
+  import cbfc_ref_model::*;
+
+  // P: candidate, pick, grant stage, grant register, port register
+  localparam int PICK_TO_PORT = 5;
+
+  // launch timing, edges from the pick register
+  localparam int GRANT_PORT = 3;
+  localparam int FIELD_PORT = 3;
+  localparam int COUNTER_AFTER_PICK = 2;
+  localparam int ELIGIBLE_SOURCE = 3;
+  localparam int REQUESTED_SOURCE = 2;
+  localparam int HEADER_CHOICE_SOURCE = 1;
+  localparam int CREDIT_CHOICE_SOURCE = 3;
+  localparam int SNAPSHOT_AFTER_PICK = 1;
+
+  // input to effect, in edges
+  localparam int RETURN_EDGE = 5;
+  localparam int RESTORE_EDGE = 6;
+  localparam int RELEASE_EDGE = 5;
+  localparam int REQUEST_EDGE = 5;
+  localparam int LIMIT_EDGE = 5;
+  localparam int CONFIG_EDGE = 4;
+  localparam int CONFIG_WINDOW = 4;
+  localparam int RESYNC_LOOP = 8;
+  localparam int DEADLINE_EDGE = 3;
+  localparam int FLAG_CLEAR_EDGE = 2;
+  localparam int LIMIT_GRANT_ALLOWANCE = 3;
+  localparam int RESET_DEPTH = 6;
+
+  // reset and clear
+  localparam int RESET_SETTLE = 8;
+  localparam int AXI_RESET_SETTLE = 8;
+  localparam int TOP_CLEAR = 256;
+  localparam int READY_SLACK = 24;
+
+  // bench
+  localparam int HISTORY = 64;
+  localparam int MODEL_LAG = 24;
+  localparam int RING = 8;
+  localparam int WHEEL = 256;
+  localparam int FLUSH_WAIT = 700;
+  localparam int CELL_WORDS = 24;
+  localparam int GROUP_PAIRS = LINKS * PRIORITIES;
+
+  // ports
+  real period_ns;
+  logic core_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic aclk_phase;
+  logic [191:0] s_credit_in;
+  logic [63:0] s_release_in;
+  logic [191:0] s_credit_out;
+  logic s_ready;
+  logic [95:0] n_request;
+  logic [63:0] n_grant;
+  logic n_ready;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [15:0] axi_awaddr;
+  logic [2:0] axi_awprot;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [15:0] axi_araddr;
+  logic [2:0] axi_arprot;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic [767:0] cell_in;
+  logic cell_in_valid;
+  logic [767:0] cell_out;
+  logic cell_out_valid;
+  logic scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  cbfc_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .aclk_phase(aclk_phase),
+    .s_credit_in(s_credit_in),
+    .s_release_in(s_release_in),
+    .s_credit_out(s_credit_out),
+    .s_ready(s_ready),
+    .n_request(n_request),
+    .n_grant(n_grant),
+    .n_ready(n_ready),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .cell_in(cell_in),
+    .cell_in_valid(cell_in_valid),
+    .cell_out(cell_out),
+    .cell_out_valid(cell_out_valid),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clock
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // results
+  string test_name;
+  int error_count;
+  int checks [string];
+  int failures [string];
+  longint cycle;
+  longint watchdog_cycles;
+
+  function automatic void pass(string check);
+    if (checks.exists(check))
+      checks[check]++;
+    else
+      checks[check] = 1;
+  endfunction
+
+  function automatic void fail(string check, string message);
+    pass(check);
+    error_count++;
+    if (failures.exists(check))
+      failures[check]++;
+    else
+      failures[check] = 1;
+    if (failures[check] <= 5)
+      $display("ERROR %s cycle %0d: %s", check, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void expect_equal(string check, longint actual, longint expected, string what);
+    if (actual != expected)
+      fail(check, $sformatf("%s is %0d, expected %0d", what, actual, expected));
+    else
+      pass(check);
+  endfunction
+
+  function automatic string show_field(logic [47:0] field);
+    return $sformatf("kind %0d link %0d priority %0d value %0d seq %0d", field[47:46], field[45:42], field[41:39],
+                     field[38:15], field[14:0]);
+  endfunction
+
+  // test knobs
+  bit drive_core_rst_n;
+  bit drive_axi_rst_n;
+  bit traffic_on;
+  bit peer_on;
+  bit releases_on;
+  bit cells_on;
+  int release_permille;
+  int release_largest;
+  int request_target;
+  int request_largest;
+  int peer_loss_permille;
+  int peer_repeat_permille;
+  int peer_free_shortest;
+  int peer_free_longest;
+  int peer_hold_longest;
+  int peer_resync_interval;
+  bit peer_resyncs_on;
+  bit [63:0] peer_data_links;
+  int peer_credit_idle;
+  int cell_permille;
+  int request_pairs [GROUPS][$];
+  int release_pairs [GROUPS][$];
+
+  // port histories
+  logic [47:0] field_history [GROUPS][HISTORY];
+  logic [15:0] release_history [GROUPS][HISTORY];
+  logic [23:0] request_history [GROUPS][HISTORY];
+  logic [15:0] grant_history [GROUPS][HISTORY];
+  logic [47:0] credit_out_history [GROUPS][HISTORY];
+  bit ready_history [HISTORY];
+  logic [767:0] cell_history [4];
+  bit cell_valid_history [4];
+
+  function automatic int slot(longint at);
+    return int'(at) & (HISTORY - 1);
+  endfunction
+
+  function automatic int ring(longint at);
+    return int'(at) & (RING - 1);
+  endfunction
+
+  // pair bit within its group, {priority, link}
+  function automatic int local_index(int pair);
+    return (pair % PRIORITIES) * LINKS + (pair / PRIORITIES) % LINKS;
+  endfunction
+
+  // reset bookkeeping
+  longint reset_cycle;
+  longint release_cycle;
+  longint ready_cycle;
+  bit ready_seen;
+  bit in_reset;
+  longint axi_reset_cycle;
+  longint axi_release_cycle;
+  bit axi_in_reset;
+
+  // model state
+  longint model_edge;
+  longint model_reset_edge;
+  longint model_blind_until;
+  longint last_launch [ALL_LINKS];
+  longint previous_launch [ALL_LINKS];
+  bit launched_since_reset [ALL_LINKS];
+  int request_table [ALL_PAIRS];
+  logic [GROUP_PAIRS-1:0] positive_ring [GROUPS][RING];
+  logic [GROUP_PAIRS-1:0] requested_ring [GROUPS][RING];
+  logic [GROUP_PAIRS-1:0] pending_ring [GROUPS][RING];
+  logic [GROUP_PAIRS-1:0] positive_now [GROUPS];
+  logic [GROUP_PAIRS-1:0] requested_now [GROUPS];
+  logic [GROUP_PAIRS-1:0] pending_now [GROUPS];
+  longint limit_touch [ALL_PAIRS];
+  longint limit_touch_group [GROUPS];
+  bit dry [ALL_PAIRS];
+  int header_pointer [ALL_LINKS];
+  int data_pointer [GROUPS][PRIORITIES];
+  int resync_pointer [GROUPS];
+  longint last_resync [GROUPS];
+  longint resync_gap_from [GROUPS];
+  bit restore_valid [GROUPS];
+  int restore_pair [GROUPS];
+  int restore_credits [GROUPS];
+  int last_snapshot_pair [GROUPS];
+  longint last_snapshot_edge [GROUPS];
+  longint launches [GROUPS];
+  longint data_launches [GROUPS];
+  longint control_launches [GROUPS];
+
+  // timed changes
+  typedef struct {
+    longint at;
+    int kind;
+    int pair;
+    int value;
+  } change_t;
+
+  localparam int CHANGE_LIMIT = 0;
+  localparam int CHANGE_HOLD = 1;
+  localparam int CHANGE_IDLE = 2;
+  localparam int CHANGE_INTERVAL = 3;
+
+  change_t changes [$];
+  longint config_uncertain_from [GROUPS];
+  longint config_uncertain_to [GROUPS];
+  int model_interval;
+  int model_idle_time;
+  bit hold_now [GROUPS];
+
+  // peer
+  int peer_pending [ALL_PAIRS];
+  logic [23:0] peer_cumulative [ALL_PAIRS];
+  logic [14:0] peer_sequence [ALL_PAIRS];
+  bit peer_restart [ALL_PAIRS];
+  int peer_buffer [ALL_PAIRS];
+  logic [47:0] held_field [ALL_LINKS][$];
+  longint held_until [ALL_LINKS][$];
+  logic [47:0] control_queue [GROUPS][$];
+  logic [47:0] inject_queue [GROUPS][$];
+  longint inject_at [GROUPS][$];
+  int free_wheel [GROUPS][WHEEL][$];
+  longint peer_next_cell [ALL_LINKS];
+  longint peer_last_field [ALL_LINKS];
+  int peer_header_pointer [ALL_LINKS];
+  int peer_link_pointer [GROUPS];
+  longint peer_resync_due [GROUPS];
+  int peer_resync_pointer [GROUPS];
+  bit peer_group_on [GROUPS];
+  int peer_lost;
+  int peer_repeated;
+  int peer_sent;
+
+  // scheduler and link layer
+  logic [23:0] request_inject [GROUPS][$];
+  logic [15:0] release_inject [GROUPS][$];
+  longint last_grant_cycle;
+  bit first_cycle_probe;
+  int restarts_seen [ALL_PAIRS];
+  int credits_lost [ALL_PAIRS];
+  int requested_outstanding [ALL_PAIRS];
+  int request_cursor [GROUPS];
+  longint released_total [ALL_PAIRS];
+  longint granted_total [ALL_PAIRS];
+
+  // axi master
+  int axi_operation;
+  bit axi_operation_done;
+  logic [15:0] axi_write_address;
+  logic [31:0] axi_write_data;
+  logic [15:0] axi_read_address;
+  logic [1:0] axi_write_response;
+  logic [1:0] axi_read_response;
+  logic [31:0] axi_read_data;
+  longint axi_write_handshake;
+  bit axi_hold_response;
+  bit axi_write_accepted;
+  bit axi_read_accepted;
+  bit axi_write_answered;
+  bit axi_read_answered;
+  bit axi_write_wanted;
+  bit axi_read_wanted;
+  bit axi_edge;
+  bit aclk_phase_driven;
+  logic axi_awready_seen;
+  logic axi_wready_seen;
+  logic axi_arready_seen;
+  logic axi_bvalid_seen;
+  logic [1:0] axi_bresp_seen;
+  logic axi_rvalid_seen;
+  logic [31:0] axi_rdata_seen;
+  logic [1:0] axi_rresp_seen;
+  bit axi_dropped;
+
+  // limits for readback
+  int limit_written [ALL_PAIRS];
+
+  // figures
+  longint window_start;
+  longint window_end;
+  longint window_launches;
+  longint window_data;
+  bit window_open;
+
+  // latency probes
+  int probe_pair;
+  longint probe_field_cycle;
+  longint probe_grant_cycle;
+
+  // deadline replica
+  int deadline_value;
+  int deadline_prescale;
+  int deadline_count;
+  bit deadline_end;
+  bit deadline_seen [ALL_LINKS];
+  int deadline_misses;
+  longint deadline_change_at;
+  int deadline_change_value;
+  longint flag_clear_at [$];
+  logic [63:0] flag_clear_mask [$];
+
+  // cell bus
+  logic [767:0] cell_last_valid;
+  bit cell_last_known;
+
+  // every bench variable starts known, so that random starts do not matter
+  initial begin
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    error_count = 0;
+    cycle = 0;
+    watchdog_cycles = 60000;
+    drive_core_rst_n = 0;
+    drive_axi_rst_n = 0;
+    traffic_on = 0;
+    peer_on = 0;
+    releases_on = 0;
+    cells_on = 1;
+    release_permille = 300;
+    release_largest = 4;
+    request_target = 6;
+    request_largest = 4;
+    peer_loss_permille = 0;
+    peer_repeat_permille = 0;
+    peer_free_shortest = 8;
+    peer_free_longest = 40;
+    peer_hold_longest = 24;
+    peer_resync_interval = 64;
+    peer_resyncs_on = 1;
+    peer_data_links = '1;
+    peer_credit_idle = 48;
+    cell_permille = 600;
+    reset_cycle = 0;
+    release_cycle = -1;
+    ready_cycle = -1;
+    ready_seen = 0;
+    in_reset = 1;
+    axi_reset_cycle = 0;
+    axi_release_cycle = -1;
+    axi_in_reset = 1;
+    model_edge = -MODEL_LAG;
+    model_reset_edge = 0;
+    model_blind_until = 1 << 40;
+    model_interval = 64;
+    model_idle_time = 32;
+    peer_lost = 0;
+    peer_repeated = 0;
+    peer_sent = 0;
+    axi_operation = 0;
+    axi_operation_done = 0;
+    axi_hold_response = 0;
+    axi_dropped = 0;
+    aclk_phase_driven = 0;
+    axi_awready_seen = 0;
+    axi_wready_seen = 0;
+    axi_arready_seen = 0;
+    axi_bvalid_seen = 0;
+    axi_bresp_seen = 0;
+    axi_rvalid_seen = 0;
+    axi_rdata_seen = 0;
+    axi_rresp_seen = 0;
+    axi_write_wanted = 0;
+    axi_read_wanted = 0;
+    axi_write_accepted = 0;
+    axi_read_accepted = 0;
+    axi_write_answered = 0;
+    axi_read_answered = 0;
+    window_open = 0;
+    port_launch = '0;
+    reset_quiet = 0;
+    for (int link = 0; link < ALL_LINKS; link++) begin
+      port_last_launch[link] = -1000;
+      launch_gap[link] = 1000;
+    end
+    window_start = 0;
+    window_end = 0;
+    window_launches = 0;
+    window_data = 0;
+    probe_pair = -1;
+    last_grant_cycle = 0;
+    first_cycle_probe = 0;
+    probe_field_cycle = -1;
+    probe_grant_cycle = -1;
+    cell_last_valid = '0;
+    cell_last_known = 0;
+    deadline_value = 256;
+    deadline_prescale = 0;
+    deadline_count = 0;
+    deadline_end = 0;
+    deadline_misses = 0;
+    deadline_change_at = -1;
+    deadline_change_value = 256;
+    flag_clear_at.delete();
+    flag_clear_mask.delete();
+    for (int l = 0; l < ALL_LINKS; l++)
+      deadline_seen[l] = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int h = 0; h < HISTORY; h++) begin
+        field_history[g][h] = '0;
+        release_history[g][h] = '0;
+        request_history[g][h] = '0;
+        grant_history[g][h] = '0;
+        credit_out_history[g][h] = '0;
+      end
+      for (int h = 0; h < HISTORY; h++)
+        ready_history[h] = 0;
+      peer_group_on[g] = 1;
+      request_cursor[g] = 0;
+      peer_link_pointer[g] = 0;
+      config_uncertain_from[g] = 0;
+      config_uncertain_to[g] = 0;
+    end
+    for (int h = 0; h < 4; h++) begin
+      cell_history[h] = '0;
+      cell_valid_history[h] = 0;
+    end
+    reset_bench_model();
+    reset_peer_all();
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      requested_outstanding[pair] = 0;
+      restarts_seen[pair] = 0;
+      credits_lost[pair] = 0;
+      released_total[pair] = 0;
+      granted_total[pair] = 0;
+      limit_written[pair] = 0;
+    end
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    aclk_phase = 0;
+    s_credit_in = '0;
+    s_release_in = '0;
+    n_request = '0;
+    axi_awvalid = 0;
+    axi_awaddr = '0;
+    axi_awprot = '0;
+    axi_wvalid = 0;
+    axi_wdata = '0;
+    axi_wstrb = 4'hf;
+    axi_bready = 0;
+    axi_arvalid = 0;
+    axi_araddr = '0;
+    axi_arprot = '0;
+    axi_rready = 0;
+    cell_in = '0;
+    cell_in_valid = 0;
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  // state a core reset clears
+  function automatic void reset_bench_model();
+    cbfc_ref_model::reset_core();
+    for (int link = 0; link < ALL_LINKS; link++) begin
+      last_launch[link] = -1000;
+      previous_launch[link] = -1000;
+      launched_since_reset[link] = 0;
+      header_pointer[link] = 0;
+    end
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      request_table[pair] = 0;
+      limit_touch[pair] = -1000;
+      dry[pair] = 0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int r = 0; r < RING; r++) begin
+        positive_ring[g][r] = '0;
+        requested_ring[g][r] = '0;
+        pending_ring[g][r] = '0;
+      end
+      positive_now[g] = '0;
+      requested_now[g] = '0;
+      pending_now[g] = '0;
+      limit_touch_group[g] = -1000;
+      for (int q = 0; q < PRIORITIES; q++)
+        data_pointer[g][q] = 0;
+      resync_pointer[g] = 0;
+      last_resync[g] = -1;
+      resync_gap_from[g] = -1;
+      restore_valid[g] = 0;
+      restore_pair[g] = 0;
+      restore_credits[g] = 0;
+      launches[g] = 0;
+      last_snapshot_pair[g] = -1;
+      last_snapshot_edge[g] = -1;
+      data_launches[g] = 0;
+      control_launches[g] = 0;
+    end
+    model_interval = 64;
+    model_idle_time = 32;
+    for (int g = 0; g < GROUPS; g++)
+      hold_now[g] = 1;
+    deadline_value = 256;
+    deadline_change_at = -1;
+    flag_clear_at.delete();
+    flag_clear_mask.delete();
+  endfunction
+
+  function automatic void reset_peer_all();
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      peer_pending[pair] = 0;
+      peer_cumulative[pair] = 0;
+      peer_sequence[pair] = 0;
+      peer_restart[pair] = 0;
+      peer_buffer[pair] = 0;
+    end
+    for (int link = 0; link < ALL_LINKS; link++) begin
+      held_field[link].delete();
+      held_until[link].delete();
+      peer_next_cell[link] = 0;
+      peer_last_field[link] = 0;
+      peer_header_pointer[link] = 0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      control_queue[g].delete();
+      inject_queue[g].delete();
+      inject_at[g].delete();
+      for (int w = 0; w < WHEEL; w++)
+        free_wheel[g][w].delete();
+      peer_resync_due[g] = 0;
+      peer_resync_pointer[g] = 0;
+    end
+  endfunction
+
+  // peer reset
+  function automatic void reset_peer_group(int g);
+    for (int pair = g * LINKS * PRIORITIES; pair < (g + 1) * LINKS * PRIORITIES; pair++) begin
+      peer_pending[pair] = 0;
+      peer_cumulative[pair] = 0;
+      peer_sequence[pair] = 0;
+      peer_restart[pair] = 1;
+      peer_buffer[pair] = 0;
+    end
+    for (int link = g * LINKS; link < (g + 1) * LINKS; link++) begin
+      held_field[link].delete();
+      held_until[link].delete();
+    end
+    control_queue[g].delete();
+    for (int w = 0; w < WHEEL; w++)
+      free_wheel[g][w].delete();
+  endfunction
+
+  // port rules
+  logic [ALL_LINKS-1:0] port_launch;
+  longint port_last_launch [ALL_LINKS];
+  longint launch_gap [ALL_LINKS];
+  bit reset_quiet;
+
+  for (genvar link = 0; link < ALL_LINKS; link++) begin : g_link_rule
+    one_cell_in_16: assert property (@(posedge core_clk) disable iff (in_reset || !ready_seen)
+      port_launch[link] |-> launch_gap[link] >= 16);
+  end
+
+  outputs_idle_in_reset: assert property (@(posedge core_clk) reset_quiet |->
+    (s_ready === 1'b0 && n_ready === 1'b0 && s_credit_out === '0 && n_grant === '0));
+
+  // cycle process, at the falling edge
+  always @(negedge core_clk) begin
+    cycle++;
+    sample_outputs();
+    check_reset_and_ready();
+    check_cell_bus();
+    if (axi_edge)
+      axi_step();
+    model_edge = cycle - MODEL_LAG;
+    if (model_edge >= 0)
+      for (int g = 0; g < GROUPS; g++)
+        model_step(g, model_edge);
+    if (model_edge >= 0)
+      check_sequence(model_edge);
+    apply_changes_done(model_edge);
+    drive_inputs();
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR watchdog: test %s still running at cycle %0d", test_name, cycle);
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  // outputs of this rising edge
+  function automatic void sample_outputs();
+    for (int g = 0; g < GROUPS; g++) begin
+      grant_history[g][slot(cycle)] = n_grant[16 * g +: 16];
+      credit_out_history[g][slot(cycle)] = s_credit_out[48 * g +: 48];
+      if (!in_reset && ready_seen)
+        observe_outputs(g);
+    end
+    ready_history[slot(cycle)] = s_ready === 1'b1;
+    axi_edge = aclk_phase_driven;
+  endfunction
+
+  // peer and scheduler view
+  function automatic void observe_outputs(int g);
+    logic [15:0] grant;
+    logic [47:0] field;
+    int pair;
+    int delay;
+
+    grant = grant_history[g][slot(cycle)];
+    if (grant[15]) begin
+      pair = pair_of(g, int'(grant[14:11]), int'(grant[10:8]));
+      requested_outstanding[pair]--;
+      granted_total[pair]++;
+      last_grant_cycle = cycle;
+      peer_buffer[pair]++;
+      delay = $urandom_range(peer_free_longest, peer_free_shortest);
+      free_wheel[g][int'(cycle + delay) & (WHEEL - 1)].push_back(pair);
+      if (pair == probe_pair && probe_grant_cycle < 0)
+        probe_grant_cycle = cycle;
+    end
+    field = credit_out_history[g][slot(cycle)];
+    if (field[47:46] == KIND_RESYNC && field_sequence(field) == 0)
+      restarts_seen[pair_of(g, field_link(field), field_priority(field))]++;
+    if ((field[47:46] == KIND_CREDIT || field[47:46] == KIND_RESYNC) && window_open)
+      window_launches++;
+    if (grant[15] && window_open) begin
+      window_launches++;
+      window_data++;
+    end
+  endfunction
+
+  function automatic void check_reset_and_ready();
+    bit settled;
+    logic [15:0] grant;
+    logic [47:0] field;
+
+    // launches at the ports
+    port_launch = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      grant = grant_history[g][slot(cycle - FIELD_PORT + GRANT_PORT)];
+      field = credit_out_history[g][slot(cycle)];
+      if (grant[15])
+        port_launch[g * LINKS + int'(grant[14:11])] = 1;
+      if (field[47:46] == KIND_CREDIT || field[47:46] == KIND_RESYNC)
+        port_launch[g * LINKS + field_link(field)] = 1;
+    end
+    for (int link = 0; link < ALL_LINKS; link++) begin
+      if (port_launch[link]) begin
+        launch_gap[link] = cycle - port_last_launch[link];
+        port_last_launch[link] = cycle;
+      end
+    end
+
+    if (!in_reset && cycle >= RESET_SETTLE) begin
+      if (s_ready !== n_ready)
+        fail("ready_pair", $sformatf("s_ready %b n_ready %b", s_ready, n_ready));
+      if (!ready_seen && s_ready === 1'b1) begin
+        ready_seen = 1;
+        ready_cycle = cycle;
+        if (release_cycle >= 0) begin
+          if (cycle - release_cycle < TOP_CLEAR || cycle - release_cycle > TOP_CLEAR + READY_SLACK)
+            fail("ready_time", $sformatf("ready %0d cycles after the reset ended", cycle - release_cycle));
+          else
+            pass("ready_time");
+        end
+        model_blind_until = cycle;
+      end
+      else if (ready_seen && s_ready !== 1'b1) begin
+        fail("ready_stable", "s_ready fell without a reset");
+      end
+    end
+
+    settled = in_reset && (cycle >= reset_cycle + RESET_SETTLE);
+    reset_quiet = settled || (!in_reset && !ready_seen && cycle >= RESET_SETTLE);
+    if (reset_quiet) begin
+      if (s_ready !== 1'b0 || n_ready !== 1'b0)
+        fail("reset_idle", $sformatf("s_ready %b n_ready %b before the clear ended", s_ready, n_ready));
+      else if (s_credit_out !== '0 || n_grant !== '0)
+        fail("reset_idle", "s_credit_out or n_grant not idle in reset or clear");
+      else if (cell_out_valid !== 1'b0 && in_reset)
+        fail("reset_idle", "cell_out_valid set in reset");
+      else if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)
+        fail("reset_idle", "an AXI address channel is ready in core reset or clear");
+      else
+        pass("reset_idle");
+    end
+  endfunction
+
+  function automatic void check_cell_bus();
+    for (int h = 3; h > 0; h--) begin
+      cell_history[h] = cell_history[h - 1];
+      cell_valid_history[h] = cell_valid_history[h - 1];
+    end
+    cell_history[0] = cell_in;
+    cell_valid_history[0] = cell_in_valid;
+    if (in_reset || cycle < release_cycle + RESET_DEPTH + 3) begin
+      cell_last_known = 0;
+      return;
+    end
+    if (cell_out_valid !== cell_valid_history[1]) begin
+      fail("r5_cell_latency", $sformatf("cell_out_valid %b, cell_in_valid two cycles before %b", cell_out_valid,
+                                        cell_valid_history[1]));
+    end
+    else if (cell_valid_history[1]) begin
+      if (cell_out !== cell_history[1])
+        fail("r5_cell_latency", "cell_out differs from cell_in two cycles before");
+      else
+        pass("r5_cell_latency");
+      cell_last_valid = cell_history[1];
+      cell_last_known = 1;
+    end
+    else if (cell_last_known) begin
+      if (cell_out !== cell_last_valid)
+        fail("r5_cell_hold", "cell_out changed without a valid cell");
+      else
+        pass("r5_cell_hold");
+    end
+  endfunction
+
+  // inputs for the next rising edge
+  function automatic void drive_inputs();
+    logic [47:0] field;
+    logic [15:0] release_value;
+    logic [23:0] request_value;
+    bit active;
+
+    if (core_rst_n && !drive_core_rst_n) begin
+      in_reset = 1;
+      reset_cycle = cycle;
+      ready_seen = 0;
+      model_reset_edge = cycle;
+      model_blind_until = 1 << 40;
+      for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+        requested_outstanding[pair] = 0;
+        limit_written[pair] = 0;
+        restarts_seen[pair] = 0;
+      end
+    end
+    if (!core_rst_n && drive_core_rst_n) begin
+      in_reset = 0;
+      release_cycle = cycle;
+    end
+    if (first_cycle_probe && ready_seen && cycle == ready_cycle + 1)
+      first_cycle_probe = 0;
+    core_rst_n = drive_core_rst_n;
+
+    active = !in_reset && ready_seen && traffic_on;
+    for (int g = 0; g < GROUPS; g++) begin
+      field = '0;
+      release_value = '0;
+      request_value = '0;
+      if (!in_reset && ready_seen) begin
+        if (peer_on)
+          field = peer_step(g);
+        else
+          peer_idle_step(g);
+        if (active || request_inject[g].size() > 0)
+          request_value = scheduler_step(g);
+        if (active && releases_on || release_inject[g].size() > 0)
+          release_value = release_step(g);
+      end
+      else begin
+        peer_idle_step(g);
+      end
+      if (first_cycle_probe && ready_seen && cycle == ready_cycle && !in_reset) begin
+        request_value = {1'b1, 4'd1, 3'd1, 16'd3};
+        release_value = {1'b1, 4'd1, 3'd2, 8'd5};
+        if (field[47:46] == KIND_IDLE)
+          fail("r7_first_cycle", "the peer had no field for the first cycle after ready");
+        pass("r7_first_cycle");
+      end
+      s_credit_in[48 * g +: 48] = field;
+      s_release_in[16 * g +: 16] = release_value;
+      n_request[24 * g +: 24] = request_value;
+      field_history[g][slot(cycle)] = field;
+      release_history[g][slot(cycle)] = release_value;
+      request_history[g][slot(cycle)] = request_value;
+      if (probe_pair >= 0 && probe_field_cycle < 0 && field[47:46] != KIND_IDLE
+          && pair_of(g, field_link(field), field_priority(field)) == probe_pair)
+        probe_field_cycle = cycle;
+    end
+
+    if (cells_on && !in_reset && cycle > release_cycle + RESET_DEPTH && $urandom_range(999, 0) < cell_permille) begin
+      cell_in_valid = 1;
+      for (int w = 0; w < CELL_WORDS; w++)
+        cell_in[32 * w +: 32] = $urandom();
+    end
+    else begin
+      cell_in_valid = 0;
+      if ($urandom_range(1, 0))
+        for (int w = 0; w < CELL_WORDS; w++)
+          cell_in[32 * w +: 32] = $urandom();
+    end
+
+    if (axi_rst_n && !drive_axi_rst_n) begin
+      axi_in_reset = 1;
+      axi_reset_cycle = cycle;
+    end
+    if (!axi_rst_n && drive_axi_rst_n) begin
+      axi_in_reset = 0;
+      axi_release_cycle = cycle;
+    end
+    if (axi_edge || drive_axi_rst_n == 0)
+      axi_rst_n = drive_axi_rst_n;
+
+    aclk_phase_driven = !aclk_phase_driven;
+    aclk_phase = aclk_phase_driven;
+  endfunction
+
+  // sequence check replica; a resync sent in cycle t - 2 is judged in cycle t
+  function automatic void check_sequence(longint t);
+    logic [47:0] field;
+    int link;
+    bit arrival;
+    bit running;
+
+    if (deadline_change_at >= 0 && t >= deadline_change_at) begin
+      deadline_value = deadline_change_value;
+      deadline_change_at = -1;
+    end
+    while (flag_clear_at.size() > 0 && t >= flag_clear_at[0]) begin
+      cbfc_ref_model::sequence_flag &= ~flag_clear_mask[0];
+      void'(flag_clear_at.pop_front());
+      void'(flag_clear_mask.pop_front());
+    end
+    running = ready_history[slot(t - 1)] && t >= model_reset_edge + RESET_SETTLE;
+    deadline_end = 0;
+    if (!running || deadline_value == 0) begin
+      deadline_prescale = 0;
+      deadline_count = 0;
+    end
+    else begin
+      if (deadline_prescale == 15) begin
+        if (deadline_count >= deadline_value - 1) begin
+          deadline_count = 0;
+          deadline_end = 1;
+        end
+        else begin
+          deadline_count++;
+        end
+      end
+      deadline_prescale = (deadline_prescale + 1) % 16;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      field = field_history[g][slot(t - 2)];
+      for (int l = 0; l < LINKS; l++) begin
+        link = g * LINKS + l;
+        if (!running) begin
+          deadline_seen[link] = 0;
+          continue;
+        end
+        arrival = field[47:46] == KIND_RESYNC && field_link(field) == l;
+        if (arrival)
+          void'(cbfc_ref_model::observe_resync(link, field_priority(field), field_sequence(field)));
+        if (deadline_end && !deadline_seen[link] && !arrival) begin
+          cbfc_ref_model::flag_sequence(link);
+          deadline_misses++;
+        end
+        deadline_seen[link] = deadline_end ? 1'b0 : (deadline_seen[link] | arrival);
+      end
+    end
+  endfunction
+
+  // scheduler
+  function automatic logic [23:0] scheduler_step(int g);
+    int count;
+    int pair;
+    int entries;
+
+    if (request_inject[g].size() > 0)
+      return request_inject[g].pop_front();
+
+    entries = request_pairs[g].size();
+    for (int tries = 0; tries < entries && tries < 8; tries++) begin
+      request_cursor[g] = (request_cursor[g] + 1) % entries;
+      pair = request_pairs[g][request_cursor[g]];
+      if (requested_outstanding[pair] < request_target) begin
+        count = request_target - requested_outstanding[pair];
+        if (count > request_largest)
+          count = request_largest;
+        requested_outstanding[pair] += count;
+        return {1'b1, 4'((pair / PRIORITIES) % LINKS), 3'(pair % PRIORITIES), 16'(count)};
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic logic [15:0] release_step(int g);
+    int pair;
+    int count;
+
+    if (release_inject[g].size() > 0)
+      return release_inject[g].pop_front();
+    if (release_pairs[g].size() == 0 || $urandom_range(999, 0) >= release_permille)
+      return '0;
+    pair = release_pairs[g][$urandom_range(release_pairs[g].size() - 1, 0)];
+    count = $urandom_range(release_largest, 1);
+    released_total[pair] += count;
+    return {1'b1, 4'((pair / PRIORITIES) % LINKS), 3'(pair % PRIORITIES), 8'(count)};
+  endfunction
+
+  // peer buffers drain during a reset too
+  function automatic void peer_idle_step(int g);
+    int slot_now;
+
+    slot_now = int'(cycle) & (WHEEL - 1);
+    while (free_wheel[g][slot_now].size() > 0) begin
+      int pair;
+      pair = free_wheel[g][slot_now].pop_front();
+      peer_buffer[pair]--;
+      peer_pending[pair]++;
+    end
+  endfunction
+
+  function automatic logic [47:0] peer_header(int pair, logic [1:0] kind);
+    logic [23:0] value;
+
+    value = 24'(peer_pending[pair]);
+    peer_pending[pair] = 0;
+    peer_sequence[pair] = next_sequence(peer_sequence[pair]);
+    peer_cumulative[pair] = peer_cumulative[pair] + value;
+    return make_field(kind, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, value, peer_sequence[pair]);
+  endfunction
+
+  function automatic logic [47:0] peer_resync(int pair);
+    if (peer_restart[pair]) begin
+      peer_restart[pair] = 0;
+      return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, peer_cumulative[pair], 15'd0);
+    end
+    peer_sequence[pair] = next_sequence(peer_sequence[pair]);
+    return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, peer_cumulative[pair],
+                      peer_sequence[pair]);
+  endfunction
+
+  // a control cell passes held headers of other pairs only
+  function automatic void peer_control(int g, logic [47:0] field);
+    int link;
+    bit behind;
+    link = g * LINKS + field_link(field);
+    behind = 0;
+    foreach (held_field[link][n])
+      if (field_priority(held_field[link][n]) == field_priority(field))
+        behind = 1;
+    if (behind) begin
+      held_field[link].push_back(field);
+      held_until[link].push_back(cycle);
+    end
+    else begin
+      control_queue[g].push_back(field);
+    end
+  endfunction
+
+  function automatic logic [47:0] peer_step(int g);
+    logic [47:0] field;
+    int link;
+    int pair;
+    int choice;
+    bit found;
+
+    peer_idle_step(g);
+    if (inject_queue[g].size() > 0 && inject_at[g][0] <= cycle) begin
+      void'(inject_at[g].pop_front());
+      peer_sent++;
+      return inject_queue[g].pop_front();
+    end
+    if (!peer_group_on[g])
+      return '0;
+
+    // peer cells with held headers
+    for (int l = 0; l < LINKS; l++) begin
+      link = g * LINKS + l;
+      if (cycle < peer_next_cell[link])
+        continue;
+      found = 0;
+      for (int step = 1; step <= PRIORITIES && !found; step++) begin
+        choice = (peer_header_pointer[link] + step) % PRIORITIES;
+        pair = link * PRIORITIES + choice;
+        if (peer_pending[pair] > 0 && !peer_restart[pair])
+          found = 1;
+      end
+      if (!found)
+        continue;
+      peer_header_pointer[link] = choice;
+      if (peer_data_links[link]) begin
+        held_field[link].push_back(peer_header(pair, KIND_HEADER));
+        held_until[link].push_back(cycle + $urandom_range(peer_hold_longest, 0));
+        peer_next_cell[link] = cycle + 16 + $urandom_range(8, 0);
+        peer_last_field[link] = cycle;
+      end
+      else if (cycle - peer_last_field[link] >= peer_credit_idle) begin
+        peer_control(g, peer_header(pair, KIND_CREDIT));
+        peer_next_cell[link] = cycle + 16;
+        peer_last_field[link] = cycle;
+      end
+    end
+
+    // peer resync rotation
+    if (peer_resyncs_on && peer_resync_interval > 0 && cycle >= peer_resync_due[g] && control_queue[g].size() < 4) begin
+      pair = g * LINKS * PRIORITIES + (peer_resync_pointer[g] % LINKS) * PRIORITIES + peer_resync_pointer[g] / LINKS;
+      peer_control(g, peer_resync(pair));
+      peer_resync_pointer[g] = (peer_resync_pointer[g] + 1) % (LINKS * PRIORITIES);
+      peer_resync_due[g] = cycle + peer_resync_interval;
+    end
+
+    // one field per cycle
+    field = '0;
+    if (control_queue[g].size() > 0) begin
+      field = control_queue[g].pop_front();
+    end
+    else begin
+      for (int step = 1; step <= LINKS; step++) begin
+        int l;
+        l = (peer_link_pointer[g] + step) % LINKS;
+        link = g * LINKS + l;
+        if (held_field[link].size() > 0 && held_until[link][0] <= cycle) begin
+          field = held_field[link].pop_front();
+          void'(held_until[link].pop_front());
+          peer_link_pointer[g] = l;
+          break;
+        end
+      end
+    end
+    if (field[47:46] == KIND_IDLE)
+      return '0;
+    if (peer_repeat_permille > 0 && $urandom_range(999, 0) < peer_repeat_permille) begin
+      inject_queue[g].push_back(field);
+      inject_at[g].push_back(cycle + $urandom_range(200, 1));
+      peer_repeated++;
+    end
+    if (peer_loss_permille > 0 && $urandom_range(999, 0) < peer_loss_permille) begin
+      peer_lost++;
+      return '0;
+    end
+    peer_sent++;
+    return field;
+  endfunction
+
+  // one model edge, MODEL_LAG cycles behind the ports
+  function automatic void model_step(int g, longint e);
+    logic [47:0] field;
+    logic [15:0] counter_grant;
+    logic [15:0] grant;
+    logic [47:0] launched;
+    logic [15:0] snapshot_grant;
+    logic [47:0] snapshot_field;
+    logic [15:0] release_value;
+    logic [23:0] request_value;
+    judgement_t judgement;
+    bit checking;
+    bit launch;
+    int launch_link;
+    int pair;
+    int grant_pair;
+    int return_pair;
+    int return_credits;
+    bit return_applied;
+    int applied_restore_pair;
+    int applied_restore_credits;
+    bit applied_restore;
+    logic [5:0] events;
+    int touched_pairs [$];
+
+    if (e == model_reset_edge && g == 0)
+      reset_bench_model();
+    checking = !(e >= model_reset_edge - MODEL_LAG && e < model_blind_until + RETURN_EDGE + 2);
+
+    field = field_history[g][slot(e - RETURN_EDGE)];
+    counter_grant = grant_history[g][slot(e - COUNTER_AFTER_PICK + GRANT_PORT)];
+    grant = grant_history[g][slot(e + GRANT_PORT)];
+    launched = credit_out_history[g][slot(e + FIELD_PORT)];
+    release_value = release_history[g][slot(e - RELEASE_EDGE)];
+    request_value = request_history[g][slot(e - REQUEST_EDGE)];
+    if (e >= model_reset_edge - MODEL_LAG && e < model_blind_until) begin
+      field = '0;
+      release_value = '0;
+      request_value = '0;
+      if (e >= model_reset_edge) begin
+        counter_grant = '0;
+        grant = '0;
+        launched = '0;
+      end
+    end
+
+    // grant counted at this edge
+    grant_pair = -1;
+    if (counter_grant[15])
+      grant_pair = pair_of(g, int'(counter_grant[14:11]), int'(counter_grant[10:8]));
+
+    // return decoder
+    events = '0;
+    return_credits = 0;
+    return_applied = 0;
+    return_pair = -1;
+    if (field[47:46] != KIND_IDLE) begin
+      pair = pair_of(g, field_link(field), field_priority(field));
+      judgement = cbfc_ref_model::judge_field(g, field, (pair == grant_pair) ? 1 : 0,
+                                              (restore_valid[g] && restore_pair[g] == pair) ? restore_credits[g] : 0);
+      events = judgement.events;
+      return_pair = pair_of(g, field_link(field), field_priority(field));
+      return_credits = judgement.return_credits;
+      return_applied = judgement.return_applied;
+      touched_pairs.push_back(return_pair);
+    end
+    applied_restore = restore_valid[g];
+    applied_restore_pair = restore_pair[g];
+    applied_restore_credits = restore_credits[g];
+    restore_valid[g] = field[47:46] == KIND_RESYNC && judgement.restore_credits != 0;
+    if (restore_valid[g]) begin
+      restore_pair[g] = return_pair;
+      restore_credits[g] = judgement.restore_credits;
+    end
+
+    // grant checks
+    if (counter_grant[15]) begin
+      if (checking)
+        check_grant(g, e, counter_grant, grant_pair);
+      dry[grant_pair] = cbfc_ref_model::counter[grant_pair] <= 1;
+    end
+
+    // releases
+    if (release_value[15]) begin
+      pair = pair_of(g, int'(release_value[14:11]), int'(release_value[10:8]));
+      if (pair == last_snapshot_pair[g] && e == last_snapshot_edge[g] + 1)
+        pass("case1_release_meets_launch");
+      cbfc_ref_model::add_release(pair, int'(release_value[7:0]));
+      touched_pairs.push_back(pair);
+    end
+
+    // launch field, which takes the pending count after this edge's release
+    snapshot_grant = grant_history[g][slot(e - SNAPSHOT_AFTER_PICK + GRANT_PORT)];
+    snapshot_field = credit_out_history[g][slot(e - SNAPSHOT_AFTER_PICK + FIELD_PORT)];
+    if (e >= model_reset_edge && e - SNAPSHOT_AFTER_PICK < model_blind_until) begin
+      snapshot_grant = '0;
+      snapshot_field = '0;
+    end
+    if (checking)
+      check_launch_field(g, e - SNAPSHOT_AFTER_PICK, snapshot_grant, snapshot_field);
+    else
+      follow_launch_field(g, e - SNAPSHOT_AFTER_PICK, snapshot_field);
+    if (snapshot_grant[15] || snapshot_field[47:46] != KIND_IDLE)
+      for (int q = 0; q < PRIORITIES; q++)
+        touched_pairs.push_back(pair_of(g, snapshot_grant[15] ? int'(snapshot_grant[14:11]) : field_link(snapshot_field), q));
+
+    // pick checks
+    launch = grant[15] || launched[47:46] == KIND_CREDIT || launched[47:46] == KIND_RESYNC;
+    if (checking)
+      check_pick(g, e, grant, launched);
+    if (grant[15]) begin
+      pair = pair_of(g, int'(grant[14:11]), int'(grant[10:8]));
+      if (checking && request_table[pair] <= 0)
+        fail("grant_request", $sformatf("grant of pair %0d with no request outstanding", pair));
+      else if (checking)
+        pass("grant_request");
+      request_table[pair]--;
+      touched_pairs.push_back(pair);
+    end
+    if (launch) begin
+      launch_link = grant[15] ? g * LINKS + int'(grant[14:11]) : g * LINKS + field_link(launched);
+      if (checking && e - last_launch[launch_link] < 16)
+        fail("link_window", $sformatf("link %0d launched at %0d and again at %0d", launch_link, last_launch[launch_link], e));
+      else if (checking)
+        pass("link_window");
+      previous_launch[launch_link] = last_launch[launch_link];
+      last_launch[launch_link] = e;
+      launched_since_reset[launch_link] = 1;
+      launches[g]++;
+      if (grant[15])
+        data_launches[g]++;
+      else
+        control_launches[g]++;
+    end
+
+    if (request_value[23]) begin
+      pair = pair_of(g, int'(request_value[22:19]), int'(request_value[18:16]));
+      request_table[pair] += int'(request_value[15:0]);
+      touched_pairs.push_back(pair);
+    end
+
+    // counter updates
+    update_counters(g, e, grant_pair, return_pair, return_credits, return_applied, applied_restore, applied_restore_pair,
+                    applied_restore_credits, events, touched_pairs);
+    if (field[47:46] != KIND_IDLE)
+      cbfc_ref_model::count_events(g * LINKS + field_link(field), events);
+
+    // state after this edge
+    foreach (touched_pairs[t])
+      refresh_pair(g, touched_pairs[t]);
+    positive_ring[g][ring(e)] = positive_now[g];
+    requested_ring[g][ring(e)] = requested_now[g];
+    pending_ring[g][ring(e)] = pending_now[g];
+  endfunction
+
+  function automatic void refresh_pair(int g, int pair);
+    int index;
+    index = local_index(pair);
+    positive_now[g][index] = cbfc_ref_model::counter[pair] > 0;
+    requested_now[g][index] = request_table[pair] > 0;
+    pending_now[g][index] = cbfc_ref_model::pending[pair] > 0;
+  endfunction
+
+  function automatic void update_counters(int g, longint e, int grant_pair, int return_pair, int return_credits,
+                                          bit return_applied, bit restore, int restore_pair_now, int restore_now,
+                                          ref logic [5:0] events, ref int touched_pairs [$]);
+    int touched [$];
+    int grants;
+    int credits;
+    bit applied;
+    int restored;
+    bit limit_valid;
+    int limit_value;
+    bit clipped;
+
+    if (grant_pair >= 0)
+      touched.push_back(grant_pair);
+    if (return_pair >= 0 && return_applied)
+      touched.push_back(return_pair);
+    if (restore)
+      touched.push_back(restore_pair_now);
+    for (int c = 0; c < changes.size(); c++)
+      if (changes[c].at == e && changes[c].kind == CHANGE_LIMIT && changes[c].pair / (LINKS * PRIORITIES) == g)
+        touched.push_back(changes[c].pair);
+
+    for (int t = 0; t < touched.size(); t++) begin
+      int pair;
+      bit seen_before;
+      pair = touched[t];
+      seen_before = 0;
+      for (int u = 0; u < t; u++)
+        if (touched[u] == pair)
+          seen_before = 1;
+      if (seen_before)
+        continue;
+      grants = (pair == grant_pair) ? 1 : 0;
+      credits = (pair == return_pair && return_applied) ? return_credits : 0;
+      applied = pair == return_pair && return_applied;
+      restored = (restore && pair == restore_pair_now) ? restore_now : 0;
+      limit_valid = 0;
+      limit_value = 0;
+      for (int c = 0; c < changes.size(); c++) begin
+        if (changes[c].at == e && changes[c].kind == CHANGE_LIMIT && changes[c].pair == pair) begin
+          limit_valid = 1;
+          limit_value = changes[c].value;
+        end
+      end
+      if (limit_valid) begin
+        limit_touch[pair] = e;
+        limit_touch_group[g] = e;
+      end
+      touched_pairs.push_back(pair);
+      if (credits > 0 || restored > 0 || (limit_valid && limit_value > cbfc_ref_model::limit[pair]))
+        dry[pair] = 0;
+      clipped = cbfc_ref_model::update_counter(pair, grants, credits, applied, restored, limit_valid, limit_value);
+      if (clipped && pair == return_pair)
+        events[EVENT_CLIP] = 1;
+      if (cbfc_ref_model::counter[pair] > cbfc_ref_model::limit[pair])
+        fail("counter_limit", $sformatf("model counter of pair %0d is %0d above its limit %0d", pair,
+                                        cbfc_ref_model::counter[pair], cbfc_ref_model::limit[pair]));
+    end
+  endfunction
+
+  // config changes in model time
+  function automatic void apply_changes_done(longint e);
+    int kept;
+
+    for (int c = 0; c < changes.size(); c++) begin
+      if (changes[c].at == e) begin
+        if (changes[c].kind == CHANGE_HOLD)
+          hold_now[changes[c].pair] = changes[c].value[0];
+        else if (changes[c].kind == CHANGE_IDLE)
+          model_idle_time = changes[c].value;
+        else if (changes[c].kind == CHANGE_INTERVAL)
+          model_interval = changes[c].value;
+      end
+    end
+    kept = 0;
+    for (int c = 0; c < changes.size(); c++)
+      if (changes[c].at > e)
+        changes[kept++] = changes[c];
+    while (changes.size() > kept)
+      void'(changes.pop_back());
+  endfunction
+
+  function automatic bit config_settled(int g, longint e);
+    return !(e >= config_uncertain_from[g] && e <= config_uncertain_to[g]);
+  endfunction
+
+  // pick candidates
+  function automatic logic [LINKS-1:0] available_links(int g, longint e);
+    logic [LINKS-1:0] available;
+    for (int l = 0; l < LINKS; l++)
+      available[l] = e - last_launch[g * LINKS + l] >= 16;
+    return available;
+  endfunction
+
+  function automatic logic [GROUP_PAIRS-1:0] data_candidates(int g, longint e, logic [LINKS-1:0] available);
+    return positive_ring[g][ring(e - ELIGIBLE_SOURCE)] & requested_ring[g][ring(e - REQUESTED_SOURCE)]
+           & {PRIORITIES{available}};
+  endfunction
+
+  function automatic void check_pick(int g, longint e, logic [15:0] grant, logic [47:0] launched);
+    logic [LINKS-1:0] available;
+    logic [GROUP_PAIRS-1:0] candidates;
+    logic [LINKS-1:0] links;
+    logic [LINKS-1:0] pending_links;
+    logic [GROUP_PAIRS-1:0] pending_vector;
+    int best_priority;
+    int winner;
+    int grant_priority;
+    bit credit_candidate;
+
+    if (e - limit_touch_group[g] <= ELIGIBLE_SOURCE + 1)
+      return;
+    available = available_links(g, e);
+    candidates = data_candidates(g, e, available);
+    best_priority = -1;
+    for (int q = PRIORITIES - 1; q >= 0 && best_priority < 0; q--)
+      if (candidates[q * LINKS +: LINKS] != '0)
+        best_priority = q;
+
+    // credit cells
+    credit_candidate = 0;
+    if (model_idle_time != 0 && config_settled(g, e) && !hold_now[g]) begin
+      pending_vector = pending_ring[g][ring(e - CREDIT_CHOICE_SOURCE)];
+      pending_links = '0;
+      for (int q = 0; q < PRIORITIES; q++)
+        pending_links |= pending_vector[q * LINKS +: LINKS];
+      for (int l = 0; l < LINKS; l++) begin
+        int link;
+        link = g * LINKS + l;
+        if (available[l] && pending_links[l] && launched_since_reset[link] && e - last_launch[link] >= model_idle_time)
+          credit_candidate = 1;
+      end
+    end
+
+    if (best_priority >= 0 || credit_candidate) begin
+      if (!(grant[15] || launched[47:46] == KIND_CREDIT || launched[47:46] == KIND_RESYNC))
+        fail("work_conserving", $sformatf("group %0d launched nothing at edge %0d with a candidate waiting", g, e));
+      else
+        pass("work_conserving");
+    end
+    if (credit_candidate && grant[15])
+      fail("control_first", $sformatf("group %0d granted data while a credit cell was due", g));
+    else if (credit_candidate)
+      pass("control_first");
+
+    if (grant[15]) begin
+      grant_priority = int'(grant[10:8]);
+      if (grant_priority != best_priority) begin
+        fail("grant_priority", $sformatf("group %0d granted priority %0d, highest candidate %0d", g, grant_priority,
+                                         best_priority));
+      end
+      else begin
+        pass("grant_priority");
+        links = candidates[grant_priority * LINKS +: LINKS];
+        winner = -1;
+        for (int step = 0; step < LINKS && winner < 0; step++) begin
+          int l;
+          l = (data_pointer[g][grant_priority] + step) % LINKS;
+          if (links[l])
+            winner = l;
+        end
+        if (winner != int'(grant[14:11]))
+          fail("grant_round_robin", $sformatf("group %0d priority %0d granted link %0d, expected %0d", g,
+                                              grant_priority, grant[14:11], winner));
+        else
+          pass("grant_round_robin");
+      end
+      data_pointer[g][grant_priority] = (int'(grant[14:11]) + 1) % LINKS;
+    end
+  endfunction
+
+  // data grant at its counter edge
+  function automatic void check_grant(int g, longint e, logic [15:0] grant, int pair);
+    int counter_before;
+    longint pick;
+
+    counter_before = cbfc_ref_model::counter[pair];
+    pick = e - COUNTER_AFTER_PICK;
+    if (!positive_ring[g][ring(pick - ELIGIBLE_SOURCE)][local_index(pair)])
+      fail("grant_credit", $sformatf("grant of pair %0d with no credit at the pick (counter %0d)", pair, counter_before));
+    else if (counter_before <= 0 && e - limit_touch[pair] > LIMIT_GRANT_ALLOWANCE)
+      fail("grant_credit", $sformatf("grant of pair %0d with counter %0d", pair, counter_before));
+    else
+      pass("grant_credit");
+    if (dry[pair] && e - limit_touch[pair] > LIMIT_GRANT_ALLOWANCE)
+      fail("last_credit", $sformatf("pair %0d granted again after its last credit without a new one", pair));
+    else
+      pass("last_credit");
+    expect_equal("grant_credits_left", int'(grant[7:0]), saturate_credits(counter_before - 1),
+                 $sformatf("credits left of pair %0d", pair));
+    if (e - limit_touch[pair] < 64 && limit_touch[pair] >= 0)
+      expect_equal("r6_limit_delta", int'(grant[7:0]), saturate_credits(counter_before - 1),
+                   $sformatf("credits left of pair %0d after its limit write", pair));
+  endfunction
+
+  // launch field
+  function automatic void check_launch_field(int g, longint pick, logic [15:0] grant, logic [47:0] launched);
+    logic [1:0] kind;
+    int link;
+    int pair;
+    int choice;
+    bit header_due;
+    logic [47:0] expected;
+    bit settled;
+
+    kind = launched[47:46];
+    settled = config_settled(g, pick);
+    if (grant[15]) begin
+      link = g * LINKS + int'(grant[14:11]);
+      if (kind == KIND_CREDIT || kind == KIND_RESYNC) begin
+        fail("one_cell_per_slot", "a data grant and a control cell in one launch slot");
+        follow_launch_field(g, pick, launched);
+        return;
+      end
+      pass("one_cell_per_slot");
+      header_due = 0;
+      choice = header_choice(link, pick);
+      if (choice >= 0 && !hold_now[g])
+        header_due = 1;
+      if (!settled) begin
+        follow_launch_field(g, pick, launched);
+        return;
+      end
+      if (header_due && kind != KIND_HEADER) begin
+        fail("header_missing", $sformatf("grant on link %0d carried no header with credits pending", link));
+        return;
+      end
+      if (!header_due && kind != KIND_IDLE) begin
+        fail(hold_now[g] ? "restart_hold_header" : "header_unexpected",
+             $sformatf("grant on link %0d carried %s", link, show_field(launched)));
+        follow_launch_field(g, pick, launched);
+        return;
+      end
+      if (!header_due) begin
+        pass(hold_now[g] ? "restart_hold_header" : "header_unexpected");
+        return;
+      end
+      pass("header_missing");
+      pair = link * PRIORITIES + choice;
+      header_pointer[link] = choice;
+      expected = cbfc_ref_model::launch_credit_field(pair, KIND_HEADER);
+      last_snapshot_pair[g] = pair;
+      last_snapshot_edge[g] = pick + SNAPSHOT_AFTER_PICK;
+      if (launched !== expected)
+        fail("header_field", $sformatf("header %s, expected %s", show_field(launched), show_field(expected)));
+      else
+        pass("header_field");
+    end
+    else if (kind == KIND_HEADER) begin
+      fail("header_without_grant", $sformatf("header without a data grant: %s", show_field(launched)));
+      follow_launch_field(g, pick, launched);
+    end
+    else if (kind == KIND_IDLE) begin
+      pass("header_without_grant");
+    end
+    else if (kind == KIND_CREDIT) begin
+      link = g * LINKS + field_link(launched);
+      if (settled && hold_now[g])
+        fail("restart_hold_header", "credit cell in restart hold");
+      else if (settled)
+        pass("restart_hold_header");
+      if (settled && (model_idle_time == 0 || pick - previous_launch[link] < model_idle_time))
+        fail("credit_cell_idle", $sformatf("credit cell on link %0d only %0d cycles after its last launch", link,
+                                          pick - previous_launch[link]));
+      else
+        pass("credit_cell_idle");
+      choice = header_choice(link, pick);
+      if (!settled || choice < 0) begin
+        if (settled)
+          fail("credit_cell_field", $sformatf("credit cell with no credits pending: %s", show_field(launched)));
+        follow_launch_field(g, pick, launched);
+        return;
+      end
+      pair = link * PRIORITIES + choice;
+      header_pointer[link] = choice;
+      expected = cbfc_ref_model::launch_credit_field(pair, KIND_CREDIT);
+      last_snapshot_pair[g] = pair;
+      last_snapshot_edge[g] = pick + SNAPSHOT_AFTER_PICK;
+      if (launched !== expected)
+        fail("credit_cell_field", $sformatf("credit cell %s, expected %s", show_field(launched), show_field(expected)));
+      else
+        pass("credit_cell_field");
+    end
+    else if (kind == KIND_RESYNC) begin
+      link = g * LINKS + field_link(launched);
+      pair = link * PRIORITIES + field_priority(launched);
+      check_resync_order(g, pick, launched);
+      if (!settled) begin
+        follow_launch_field(g, pick, launched);
+        return;
+      end
+      expected = cbfc_ref_model::launch_resync(pair, hold_now[g]);
+      if (launched !== expected)
+        fail("resync_field", $sformatf("resync %s, expected %s", show_field(launched), show_field(expected)));
+      else
+        pass("resync_field");
+    end
+  endfunction
+
+  // header priority
+  function automatic int header_choice(int link, longint e);
+    int q;
+    for (int step = 1; step <= PRIORITIES; step++) begin
+      q = (header_pointer[link] + step) % PRIORITIES;
+      if (pending_ring[link / LINKS][ring(e - HEADER_CHOICE_SOURCE)][q * LINKS + link % LINKS])
+        return q;
+    end
+    return -1;
+  endfunction
+
+  // follow a field that the model cannot judge
+  function automatic void follow_launch_field(int g, longint pick, logic [47:0] launched);
+    int pair;
+    word_t word;
+
+    if (launched[47:46] == KIND_IDLE)
+      return;
+    pair = pair_of(g, field_link(launched), field_priority(launched));
+    word = cbfc_ref_model::freed[pair];
+    if (launched[47:46] == KIND_RESYNC) begin
+      word.last_resync = word.cumulative;
+      if (field_sequence(launched) != 0)
+        word.sequence_number = field_sequence(launched);
+      resync_pointer[g] = (field_priority(launched) * LINKS + field_link(launched) + 1) % (LINKS * PRIORITIES);
+      last_resync[g] = pick;
+    end
+    else begin
+      word.cumulative = word.cumulative + field_value(launched);
+      word.sequence_number = field_sequence(launched);
+      word.start = 1;
+      cbfc_ref_model::pending[pair] = cbfc_ref_model::pending[pair] - int'(field_value(launched));
+      if (cbfc_ref_model::pending[pair] < 0)
+        cbfc_ref_model::pending[pair] = 0;
+      header_pointer[pair / PRIORITIES] = pair % PRIORITIES;
+    end
+    cbfc_ref_model::freed[pair] = word;
+  endfunction
+
+  function automatic void check_resync_order(int g, longint pick, logic [47:0] launched);
+    int index;
+    int gap;
+    int link;
+
+    index = field_priority(launched) * LINKS + field_link(launched);
+    if (index != resync_pointer[g])
+      fail("resync_order", $sformatf("group %0d resync of pair %0d, expected pair %0d", g, index, resync_pointer[g]));
+    else
+      pass("resync_order");
+    resync_pointer[g] = (index + 1) % (LINKS * PRIORITIES);
+    link = g * LINKS + field_link(launched);
+    if (last_resync[g] > resync_gap_from[g] && config_settled(g, pick) && model_interval > 0) begin
+      gap = int'(pick - last_resync[g]);
+      if (gap != RESYNC_LOOP + model_interval
+          && !(gap > RESYNC_LOOP + model_interval && pick - previous_launch[link] == 16))
+        fail("r2_resync_interval", $sformatf("group %0d resync %0d cycles after the last, interval %0d", g, gap,
+                                             model_interval));
+      else
+        pass("r2_resync_interval");
+    end
+    last_resync[g] = pick;
+  endfunction
+
+  // axi master
+  function automatic void axi_step();
+    bit write_handshake;
+    bit read_handshake;
+    bit b_handshake;
+    bit r_handshake;
+
+    if (!axi_rst_n) begin
+      if (axi_operation != 0 && !axi_operation_done && (axi_write_wanted || axi_read_wanted)) begin
+        axi_dropped = 1;
+        axi_operation_done = 1;
+      end
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_arvalid = 0;
+      axi_bready = 0;
+      axi_rready = 0;
+      axi_write_wanted = 0;
+      axi_read_wanted = 0;
+      if (cycle >= axi_reset_cycle + AXI_RESET_SETTLE) begin
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0
+            || axi_rvalid !== 1'b0)
+          fail("axi_reset_idle", "AXI outputs not idle in AXI reset");
+        else
+          pass("axi_reset_idle");
+      end
+      save_axi_outputs();
+      return;
+    end
+
+    write_handshake = axi_awvalid && axi_awready_seen === 1'b1;
+    if (axi_awvalid && (axi_awready_seen !== axi_wready_seen))
+      fail("axi_write_channels", "awready and wready differ");
+    read_handshake = axi_arvalid && axi_arready_seen === 1'b1;
+    b_handshake = axi_bready && axi_bvalid_seen === 1'b1;
+    r_handshake = axi_rready && axi_rvalid_seen === 1'b1;
+
+    // response stability
+    if (axi_bvalid_seen === 1'b1 && !b_handshake && (axi_bvalid !== 1'b1 || axi_bresp !== axi_bresp_seen))
+      fail("axi_stable", "write response changed counter_before it was taken");
+    if (axi_rvalid_seen === 1'b1 && !r_handshake
+        && (axi_rvalid !== 1'b1 || axi_rresp !== axi_rresp_seen || axi_rdata !== axi_rdata_seen))
+      fail("axi_stable", "read response changed counter_before it was taken");
+    if (b_handshake && !(axi_write_accepted && !axi_write_answered))
+      fail("axi_unexpected", "write response without a write");
+    else if (b_handshake || r_handshake)
+      pass("axi_unexpected");
+    if (r_handshake && !(axi_read_accepted && !axi_read_answered))
+      fail("axi_unexpected", "read response without a read");
+
+    if (write_handshake) begin
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_write_accepted = 1;
+      axi_write_handshake = cycle;
+    end
+    if (read_handshake) begin
+      axi_arvalid = 0;
+      axi_read_accepted = 1;
+    end
+    if (b_handshake && axi_write_accepted && !axi_write_answered) begin
+      axi_write_answered = 1;
+      axi_write_response = axi_bresp_seen;
+    end
+    if (r_handshake && axi_read_accepted && !axi_read_answered) begin
+      axi_read_answered = 1;
+      axi_read_response = axi_rresp_seen;
+      axi_read_data = axi_rdata_seen;
+    end
+
+    // next operation
+    if (axi_operation != 0 && !axi_operation_done && !axi_write_wanted && !axi_read_wanted) begin
+      axi_write_wanted = axi_operation == 1 || axi_operation == 3;
+      axi_read_wanted = axi_operation == 2 || axi_operation == 3;
+      axi_write_accepted = 0;
+      axi_read_accepted = 0;
+      axi_write_answered = 0;
+      axi_read_answered = 0;
+      if (axi_write_wanted) begin
+        axi_awvalid = 1;
+        axi_wvalid = 1;
+        axi_awaddr = axi_write_address;
+        axi_wdata = axi_write_data;
+        axi_wstrb = 4'hf;
+      end
+      if (axi_read_wanted) begin
+        axi_arvalid = 1;
+        axi_araddr = axi_read_address;
+      end
+    end
+    if (axi_write_wanted && axi_write_answered && (!axi_read_wanted || axi_read_answered)
+        || axi_read_wanted && axi_read_answered && !axi_write_wanted) begin
+      axi_write_wanted = 0;
+      axi_read_wanted = 0;
+      axi_operation_done = 1;
+    end
+    axi_bready = !axi_hold_response && axi_write_accepted && !axi_write_answered;
+    axi_rready = !axi_hold_response && axi_read_accepted && !axi_read_answered;
+    if (!axi_awvalid) begin
+      axi_awaddr = 16'($urandom());
+      axi_wdata = $urandom();
+    end
+    if (!axi_arvalid)
+      axi_araddr = 16'($urandom());
+    save_axi_outputs();
+  endfunction
+
+  function automatic void save_axi_outputs();
+    axi_awready_seen = axi_awready;
+    axi_wready_seen = axi_wready;
+    axi_arready_seen = axi_arready;
+    axi_bvalid_seen = axi_bvalid;
+    axi_bresp_seen = axi_bresp;
+    axi_rvalid_seen = axi_rvalid;
+    axi_rdata_seen = axi_rdata;
+    axi_rresp_seen = axi_rresp;
+  endfunction
+
+  // tests step on rising edges, so that the cycle process sees their knobs at the next falling edge
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    @(posedge core_clk);
+    while (!ready_seen) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("ready_time", "ready never rose");
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_start(int operation, logic [15:0] write_address, logic [31:0] write_data, logic [15:0] read_address);
+    axi_write_address = write_address;
+    axi_write_data = write_data;
+    axi_read_address = read_address;
+    axi_operation_done = 0;
+    axi_dropped = 0;
+    axi_operation = operation;
+    @(posedge core_clk);
+  endtask
+
+  task automatic axi_wait(int limit);
+    int waited;
+    waited = 0;
+    while (!axi_operation_done) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("axi_hang", $sformatf("AXI operation %0d on %h / %h did not finish", axi_operation, axi_write_address,
+                                   axi_read_address));
+        break;
+      end
+    end
+    axi_operation = 0;
+    @(posedge core_clk);
+  endtask
+
+  task automatic axi_run(int operation, logic [15:0] write_address, logic [31:0] write_data, logic [15:0] read_address,
+                         int limit);
+    int waited;
+    axi_write_address = write_address;
+    axi_write_data = write_data;
+    axi_read_address = read_address;
+    axi_operation_done = 0;
+    axi_dropped = 0;
+    axi_operation = operation;
+    waited = 0;
+    @(posedge core_clk);
+    while (!axi_operation_done) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("axi_hang", $sformatf("AXI operation %0d on %h / %h did not finish", operation, write_address, read_address));
+        break;
+      end
+    end
+    axi_operation = 0;
+    @(posedge core_clk);
+  endtask
+
+  task automatic axi_write(logic [15:0] address, logic [31:0] data, output logic [1:0] response);
+    axi_run(1, address, data, '0, 400);
+    response = axi_write_response;
+    if (axi_dropped)
+      fail("axi_hang", $sformatf("write of %h dropped", address));
+  endtask
+
+  task automatic axi_read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_run(2, '0, '0, address, 400);
+    data = axi_read_data;
+    response = axi_read_response;
+    if (axi_dropped)
+      fail("axi_hang", $sformatf("read of %h dropped", address));
+  endtask
+
+  // register write, timed for the model
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    logic [1:0] response;
+    logic [1:0] expected;
+    longint at;
+    change_t change;
+
+    axi_write(address, data, response);
+    cbfc_ref_model::predict_write(address, data, expected);
+    expect_equal("axi_write_response", response, expected, $sformatf("write response of %h", address));
+    at = axi_write_handshake + CONFIG_EDGE;
+    if (address == ADDRESS_CONTROL) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        change.at = at;
+        change.kind = CHANGE_HOLD;
+        change.pair = g;
+        change.value = int'(data[g]);
+        changes.push_back(change);
+        mark_uncertain(g, at);
+      end
+    end
+    else if (address == ADDRESS_IDLE_TIME) begin
+      change.at = at;
+      change.kind = CHANGE_IDLE;
+      change.pair = 0;
+      change.value = int'(data[7:0]);
+      changes.push_back(change);
+      for (int g = 0; g < GROUPS; g++)
+        mark_uncertain(g, at);
+    end
+    else if (address == ADDRESS_RESYNC_DEADLINE) begin
+      deadline_change_at = axi_write_handshake + DEADLINE_EDGE;
+      deadline_change_value = int'(data[15:0]);
+    end
+    else if (address == ADDRESS_SEQUENCE_FLAG_LOW || address == ADDRESS_SEQUENCE_FLAG_HIGH) begin
+      flag_clear_at.push_back(axi_write_handshake + FLAG_CLEAR_EDGE);
+      flag_clear_mask.push_back((address == ADDRESS_SEQUENCE_FLAG_LOW) ? {32'd0, data} : {data, 32'd0});
+    end
+    else if (address == ADDRESS_RESYNC_INTERVAL) begin
+      change.at = at;
+      change.kind = CHANGE_INTERVAL;
+      change.pair = 0;
+      change.value = int'(data[15:0]);
+      changes.push_back(change);
+      for (int g = 0; g < GROUPS; g++) begin
+        mark_uncertain(g, at);
+        resync_gap_from[g] = at;
+      end
+    end
+  endtask
+
+  function automatic void mark_uncertain(int g, longint at);
+    if (config_uncertain_to[g] < at - CONFIG_WINDOW)
+      config_uncertain_from[g] = at - CONFIG_WINDOW;
+    config_uncertain_to[g] = at + CONFIG_WINDOW + 16;
+  endfunction
+
+  task automatic write_limit(int link, int priority_level, int value);
+    logic [1:0] response;
+    change_t change;
+    int pair;
+
+    pair = link * PRIORITIES + priority_level;
+    axi_write(ADDRESS_LIMIT + 16'(4 * pair), 32'(value), response);
+    expect_equal("axi_write_response", response, RESPONSE_OKAY, "limit write response");
+    limit_written[pair] = value & COUNT_MAX;
+    change.at = axi_write_handshake + LIMIT_EDGE;
+    change.kind = CHANGE_LIMIT;
+    change.pair = pair;
+    change.value = value & COUNT_MAX;
+    changes.push_back(change);
+  endtask
+
+  task automatic check_register(logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] expected;
+    logic [1:0] expected_response;
+
+    axi_read(address, data, response);
+    cbfc_ref_model::predict_read(address, 1'b1, expected, expected_response);
+    if (address >= ADDRESS_LIMIT && address < ADDRESS_LIMIT + 16'h0800)
+      expected = 32'(limit_written[int'(address - ADDRESS_LIMIT) / 4]);
+    expect_equal("axi_read_response", response, expected_response, $sformatf("read response of %h", address));
+    expect_equal("axi_read_data", data, expected, $sformatf("register %h", address));
+  endtask
+
+  task automatic check_statistics(int link, int kind);
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [15:0] address;
+
+    address = ADDRESS_STATISTICS + 16'(8 * (link * STATISTIC_KINDS + kind));
+    axi_read(address, data, response);
+    expect_equal("r10_statistics", response, RESPONSE_OKAY, "statistics read response");
+    expect_equal("r10_statistics", data, cbfc_ref_model::statistics[link][kind][31:0],
+                 $sformatf("statistics of link %0d kind %0d", link, kind));
+  endtask
+
+  // statistics compare
+  task automatic compare_statistics(int links [$], int extra);
+    int quiet_kind;
+    foreach (links[n]) begin
+      quiet_kind = -1;
+      for (int kind = 0; kind < STATISTIC_KINDS; kind++) begin
+        if (cbfc_ref_model::statistics[links[n]][kind] != 0)
+          check_statistics(links[n], kind);
+        else if (quiet_kind < 0 || $urandom_range(1, 0) == 1)
+          quiet_kind = kind;
+      end
+      if (quiet_kind >= 0)
+        check_statistics(links[n], quiet_kind);
+    end
+    for (int n = 0; n < extra; n++)
+      check_statistics($urandom_range(ALL_LINKS - 1, 0), $urandom_range(STATISTIC_KINDS - 1, 0));
+    check_statistics_high($urandom_range(ALL_LINKS - 1, 0), STATISTIC_RESTART);
+  endtask
+
+  task automatic check_statistics_high(int link, int kind);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(ADDRESS_STATISTICS + 16'(8 * (link * STATISTIC_KINDS + kind) + 4), data, response);
+    expect_equal("r10_statistics", response, RESPONSE_OKAY, "statistics read response");
+    expect_equal("r10_statistics", data, cbfc_ref_model::statistics[link][kind][63:32],
+                 $sformatf("upper statistics word of link %0d kind %0d", link, kind));
+  endtask
+
+  // statistics after a flush pass
+  task automatic settle_statistics(int links [$], int extra);
+    wait_cycles(FLUSH_WAIT);
+    compare_statistics(links, extra);
+    check_register(ADDRESS_SEQUENCE_FLAG_LOW);
+    check_register(ADDRESS_SEQUENCE_FLAG_HIGH);
+  endtask
+
+  task automatic start_pairs(int priorities_per_link, int limit, int link_count);
+    for (int g = 0; g < GROUPS; g++) begin
+      request_pairs[g].delete();
+      release_pairs[g].delete();
+    end
+    for (int link = 0; link < ALL_LINKS; link++) begin
+      if (link % LINKS >= link_count)
+        continue;
+      for (int n = 0; n < priorities_per_link; n++) begin
+        int priority_level;
+        priority_level = (link + n * 3) % PRIORITIES;
+        write_limit(link, priority_level, limit);
+        request_pairs[link / LINKS].push_back(link * PRIORITIES + priority_level);
+      end
+      for (int q = 0; q < PRIORITIES; q++)
+        release_pairs[link / LINKS].push_back(link * PRIORITIES + q);
+    end
+  endtask
+
+  task automatic bring_up();
+    drive_core_rst_n = 0;
+    drive_axi_rst_n = 0;
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    drive_axi_rst_n = 1;
+    wait_ready();
+    check_register(ADDRESS_ID);
+    check_register(ADDRESS_CONTROL);
+    write_register(ADDRESS_CONTROL, 32'h0);
+    peer_restart_all();
+  endtask
+
+  // peer bring-up with restarts
+  task automatic peer_restart_all();
+    int saved_interval;
+    for (int g = 0; g < GROUPS; g++)
+      reset_peer_group(g);
+    peer_on = 1;
+    peer_sweep();
+  endtask
+
+  function automatic bit peer_quiet();
+    if (cycle - last_grant_cycle < 64)
+      return 0;
+    for (int pair = 0; pair < ALL_PAIRS; pair++)
+      if (peer_buffer[pair] != 0 || peer_pending[pair] != 0)
+        return 0;
+    for (int link = 0; link < ALL_LINKS; link++)
+      if (held_field[link].size() != 0)
+        return 0;
+    for (int g = 0; g < GROUPS; g++)
+      if (control_queue[g].size() != 0 || inject_queue[g].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // after a core reset the first resync of a pair sets its starting point, and a header that it overtook is
+  // stale, so limits are written only after a round of peer resyncs
+  task automatic peer_sweep();
+    int saved_interval;
+    saved_interval = peer_resync_interval;
+    peer_resync_interval = 1;
+    for (int g = 0; g < GROUPS; g++)
+      peer_resync_due[g] = cycle;
+    wait_cycles(LINKS * PRIORITIES + 16);
+    peer_resync_interval = saved_interval;
+  endtask
+
+  // drain and conservation
+  task automatic drain();
+    int saved_interval;
+    int waited;
+    traffic_on = 0;
+    releases_on = 0;
+    peer_loss_permille = 0;
+    peer_repeat_permille = 0;
+    waited = 0;
+    while (!peer_quiet() && waited < 4000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (!peer_quiet())
+      fail("credits_conserved", "the peer still holds cells or credits after the drain");
+    peer_sweep();
+    wait_cycles(MODEL_LAG + 64);
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      if (cbfc_ref_model::pending[pair] != 0)
+        fail("drain_pending", $sformatf("pair %0d keeps %0d credits pending", pair, cbfc_ref_model::pending[pair]));
+      if (cbfc_ref_model::counter[pair] + credits_lost[pair] != cbfc_ref_model::limit[pair])
+        fail("credits_conserved", $sformatf("pair %0d has %0d credits of its limit %0d after the drain", pair,
+                                            cbfc_ref_model::counter[pair], cbfc_ref_model::limit[pair]));
+    end
+    pass("drain_pending");
+    pass("credits_conserved");
+  endtask
+
+  // directed fields
+  function automatic void inject(int g, logic [47:0] field, int delay);
+    inject_queue[g].push_back(field);
+    inject_at[g].push_back(cycle + delay);
+  endfunction
+
+  // field from freed credits
+  function automatic logic [47:0] peer_header_of(int pair, int value, logic [1:0] kind);
+    int kept;
+    logic [47:0] field;
+    if (value > peer_pending[pair])
+      value = peer_pending[pair];
+    kept = peer_pending[pair] - value;
+    peer_pending[pair] = value;
+    field = peer_header(pair, kind);
+    peer_pending[pair] = kept;
+    return field;
+  endfunction
+
+  // credits never freed
+  function automatic logic [47:0] peer_extra_credits(int pair, int value, logic [1:0] kind);
+    int kept;
+    logic [47:0] field;
+    kept = peer_pending[pair];
+    peer_pending[pair] = value;
+    field = peer_header(pair, kind);
+    peer_pending[pair] = kept;
+    return field;
+  endfunction
+
+  task automatic wait_injected(int g);
+    int waited;
+    waited = 0;
+    while (inject_queue[g].size() > 0 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(MODEL_LAG + 8);
+  endtask
+
+  task automatic request(int pair, int count);
+    request_inject[pair / (LINKS * PRIORITIES)].push_back({1'b1, 4'((pair / PRIORITIES) % LINKS), 3'(pair % PRIORITIES),
+                                                           16'(count)});
+    requested_outstanding[pair] += count;
+  endtask
+
+  task automatic release_credits(int pair, int count);
+    release_inject[pair / (LINKS * PRIORITIES)].push_back({1'b1, 4'((pair / PRIORITIES) % LINKS), 3'(pair % PRIORITIES),
+                                                           8'(count)});
+    released_total[pair] += count;
+  endtask
+
+  function automatic int active_links(int link_count, output int links [$]);
+    links.delete();
+    for (int link = 0; link < ALL_LINKS; link++)
+      if (link % LINKS < link_count)
+        links.push_back(link);
+    return links.size();
+  endfunction
+
+  // restart procedure
+  task automatic restart_procedure(int repeats_wanted);
+    bit done;
+    int waited;
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd1);
+    waited = 0;
+    done = 0;
+    while (!done && waited < 6000) begin
+      wait_cycles(32);
+      waited += 32;
+      done = 1;
+      for (int pair = 0; pair < ALL_PAIRS; pair++)
+        if (restarts_seen[pair] < 1 || (pair % PRIORITIES == 0 && (pair / PRIORITIES) % LINKS < 2 && restarts_seen[pair] < repeats_wanted))
+          done = 0;
+    end
+    if (!done)
+      fail("restart_hold", "not every pair sent its restart in restart hold");
+    else
+      pass("restart_hold");
+    write_register(ADDRESS_CONTROL, 32'h0);
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd64);
+  endtask
+
+  task automatic test_workload();
+    int links [$];
+    note("limits");
+    start_pairs(2, 24, LINKS);
+    note("traffic");
+    request_target = 8;
+    release_permille = 900;
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(600);
+    window_open = 1;
+    window_start = cycle;
+    wait_cycles(2400);
+    window_open = 0;
+    window_end = cycle;
+    $display("FIGURE gcells_per_s %0.4f", real'(window_launches) / (real'(window_end - window_start) * period_ns));
+    $display("FIGURE gcells_data_per_s %0.4f", real'(window_data) / (real'(window_end - window_start) * period_ns));
+    if (window_launches < 4 * (window_end - window_start))
+      fail("r2_throughput", $sformatf("%0d launches in %0d cycles", window_launches, window_end - window_start));
+    else
+      pass("r2_throughput");
+    note("drain");
+    drain();
+    note("statistics");
+    links = '{0, 17, 34, 51};
+    settle_statistics(links, 2);
+  endtask
+
+  // core reset
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    int links [$];
+
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(600);
+    write_register(ADDRESS_IDLE_TIME, 32'd40);
+
+    // response held across the reset
+    note("read held across the core reset");
+    axi_hold_response = 1;
+    axi_start(2, '0, '0, ADDRESS_IDLE_TIME);
+    while (axi_rvalid_seen !== 1'b1)
+      wait_cycles(1);
+    drive_core_rst_n = 0;
+    wait_cycles(24);
+    drive_core_rst_n = 1;
+    wait_cycles(8);
+    axi_hold_response = 0;
+    axi_wait(200);
+    expect_equal("case6_held_response", axi_read_response, RESPONSE_OKAY, "held read response");
+    expect_equal("case6_held_response", axi_read_data, 32'd40, "held read data");
+
+    // first access after ready
+    first_cycle_probe = 1;
+    for (int g = 0; g < GROUPS; g++)
+      request_pairs[g].delete();
+    inject(0, make_field(KIND_CREDIT, 1, 2, 24'd3, 15'd1), 0);
+    for (int g = 1; g < GROUPS; g++)
+      inject(g, make_field(KIND_CREDIT, 1, 2, 24'd3, 15'd1), 0);
+    axi_start(2, '0, '0, ADDRESS_CONTROL);
+    wait_ready();
+    axi_wait(600);
+    expect_equal("r7_first_cycle", axi_read_response, RESPONSE_OKAY, "first read after the reset");
+    expect_equal("r7_first_cycle", axi_read_data, 32'hf, "CONTROL after the reset");
+    check_register(ADDRESS_IDLE_TIME);
+    check_register(ADDRESS_RESYNC_INTERVAL);
+    check_register(ADDRESS_RESYNC_DEADLINE);
+    check_register(ADDRESS_LIMIT + 16'(4 * 8));
+
+    // returns clipped at the zero limit
+    while (!peer_quiet())
+      wait_cycles(16);
+    wait_cycles(MODEL_LAG);
+    begin
+      longint clips;
+      clips = 0;
+      for (int link = 0; link < ALL_LINKS; link++)
+        clips += cbfc_ref_model::statistics[link][EVENT_CLIP];
+      if (clips == 0)
+        fail("case5_clipped_returns", "no return was clipped at the zero limit after the reset");
+      else
+        pass("case5_clipped_returns");
+      note($sformatf("%0d returns clipped at the zero limit", clips));
+    end
+    begin
+      int links [$];
+      void'(active_links(4, links));
+      settle_statistics(links, 0);
+    end
+
+    // read cut by a reset
+    note("read accepted just before a core reset");
+    axi_start(2, '0, '0, ADDRESS_STATISTICS + 16'(8 * 3));
+    while (!axi_read_accepted)
+      wait_cycles(1);
+    drive_core_rst_n = 0;
+    wait_cycles(20);
+    drive_core_rst_n = 1;
+    axi_wait(600);
+    if (axi_read_response == RESPONSE_SLVERR && axi_read_data == 0)
+      pass("case6_slverr");
+    else if (axi_read_response == RESPONSE_OKAY)
+      pass("case6_slverr");
+    else
+      fail("case6_slverr", $sformatf("response %0d to a read cut by a core reset", axi_read_response));
+    note($sformatf("the cut read ended with response %0d", axi_read_response));
+    wait_ready();
+
+    // bring-up after the reset
+    note("restart procedure");
+    restart_procedure(1);
+    traffic_on = 0;
+    while (!peer_quiet())
+      wait_cycles(16);
+    peer_sweep();
+
+    // field lost at the zero limit
+    note("field lost at the zero limit");
+    begin
+      int x;
+      logic [47:0] lost;
+      int clips_before;
+      x = pair_of(0, 1, 1);
+      clips_before = int'(cbfc_ref_model::statistics[1][EVENT_CLIP]);
+      lost = peer_extra_credits(x, 1, KIND_CREDIT);
+      inject(0, peer_resync(x), 0);
+      wait_injected(0);
+      expect_equal("case_drain_resync", cbfc_ref_model::statistics[1][EVENT_CLIP], clips_before + 1,
+                   "clip of a resync at the zero limit");
+      expect_equal("case_drain_resync", cbfc_ref_model::returned[x].cumulative, peer_cumulative[x],
+                   "returned count after the clipped resync");
+    end
+    note("limits after the drain");
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    wait_cycles(800);
+    drain();
+    void'(active_links(4, links));
+    settle_statistics(links, 2);
+  endtask
+
+  // register rules
+  task automatic check_register_rules();
+    logic [1:0] response;
+    logic [31:0] data;
+    check_register(16'h0018);
+    check_register(16'h3000);
+    check_register(ADDRESS_STATUS);
+    check_register(ADDRESS_ID + 16'd2);
+    write_register(ADDRESS_ID, 32'h1234_5678);
+    write_register(ADDRESS_STATUS, 32'h0);
+    write_register(ADDRESS_STATISTICS + 16'd8, 32'h1);
+    write_register(16'h001c, 32'h1);
+    check_register(ADDRESS_ID);
+    write_register(ADDRESS_IDLE_TIME, 32'hffff_ff28);
+    check_register(ADDRESS_IDLE_TIME);
+    axi_run(3, ADDRESS_RESYNC_DEADLINE, 32'h0001_0120, ADDRESS_RESYNC_DEADLINE, 400);
+    expect_equal("axi_write_first", axi_read_data, 32'h0000_0120, "read of a register written in the same transfer pair");
+    expect_equal("axi_write_first", axi_write_response, RESPONSE_OKAY, "write response of the pair");
+    cbfc_ref_model::resync_deadline = 16'h0120;
+    deadline_change_at = axi_write_handshake + DEADLINE_EDGE;
+    deadline_change_value = 32'h0120;
+    check_register(ADDRESS_RESYNC_DEADLINE);
+  endtask
+
+  // axi reset
+  task automatic test_axi_reset();
+    int links [$];
+
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(400);
+    check_register_rules();
+    write_register(ADDRESS_IDLE_TIME, 32'd40);
+    write_register(ADDRESS_RESYNC_DEADLINE, 32'd300);
+
+    // responses dropped by the reset
+    note("AXI reset with responses outstanding");
+    axi_hold_response = 1;
+    axi_start(3, ADDRESS_IDLE_TIME, 32'd44, ADDRESS_LIMIT + 16'(4 * 9));
+    while (axi_rvalid_seen !== 1'b1 || axi_bvalid_seen !== 1'b1)
+      wait_cycles(1);
+    cbfc_ref_model::idle_time = 8'd44;
+    drive_axi_rst_n = 0;
+    wait_cycles(24);
+    axi_wait(100);
+    if (!axi_dropped)
+      fail("axi_reset_drop", "the outstanding transfer was not dropped");
+    else
+      pass("axi_reset_drop");
+    axi_hold_response = 0;
+    drive_axi_rst_n = 1;
+    check_register(ADDRESS_IDLE_TIME);
+    check_register(ADDRESS_RESYNC_DEADLINE);
+    check_register(ADDRESS_LIMIT + 16'(4 * 9));
+    check_register(ADDRESS_CONTROL);
+    check_register(ADDRESS_ID);
+    wait_cycles(400);
+
+    // read accepted, then reset
+    axi_start(2, '0, '0, ADDRESS_STATISTICS + 16'(8 * 13));
+    while (!axi_read_accepted)
+      wait_cycles(1);
+    drive_axi_rst_n = 0;
+    wait_cycles(16);
+    axi_wait(100);
+    drive_axi_rst_n = 1;
+    check_register(ADDRESS_LIMIT + 16'(4 * 9));
+    drain();
+    void'(active_links(4, links));
+    settle_statistics(links, 2);
+  endtask
+
+  // lost fields
+  task automatic test_loss();
+    int links [$];
+    start_pairs(2, 16, 8);
+    peer_resync_interval = 4;
+    traffic_on = 1;
+    releases_on = 1;
+    peer_loss_permille = 40;
+    wait_cycles(3000);
+    peer_loss_permille = 0;
+    note($sformatf("%0d fields lost", peer_lost));
+    drain();
+    void'(active_links(8, links));
+    settle_statistics(links, 2);
+  endtask
+
+  // stale fields and sequence flags
+  task automatic test_stale();
+    int links [$];
+    int pair;
+    logic [47:0] field;
+
+    start_pairs(2, 16, 6);
+    peer_resync_interval = 8;
+    traffic_on = 1;
+    releases_on = 1;
+    peer_repeat_permille = 40;
+    wait_cycles(1500);
+
+    // old and far-ahead fields
+    for (int g = 0; g < GROUPS; g++) begin
+      pair = pair_of(g, 2, 2);
+      inject(g, make_field(KIND_HEADER, 2, 2, 24'd7, peer_sequence[pair] - 15'd1000), 0);
+      inject(g, make_field(KIND_HEADER, 2, 2, 24'd7, peer_sequence[pair] + 15'd16384), 1);
+      inject(g, make_field(KIND_RESYNC, 2, 2, peer_cumulative[pair], peer_sequence[pair]), 2);
+    end
+    wait_cycles(400);
+    peer_repeat_permille = 0;
+
+    // sequence flags
+    note("sequence flags");
+    pair = pair_of(1, 5, 3);
+    inject(1, peer_resync(pair), 0);
+    peer_group_on[2] = 0;
+    write_register(ADDRESS_SEQUENCE_FLAG_HIGH, 32'h0000_0200);
+    wait_cycles(MODEL_LAG);
+    for (int n = 0; n < 2; n++) begin
+      int restarted;
+      restarted = pair_of(2, 9, n == 0 ? 5 : 2);
+      peer_sequence[restarted] = 15'd0;
+      inject(2, make_field(KIND_RESYNC, 9, n == 0 ? 5 : 2, peer_cumulative[restarted], 15'd0), n);
+    end
+    wait_injected(2);
+    begin
+      logic [31:0] data;
+      logic [1:0] response;
+      axi_read(ADDRESS_SEQUENCE_FLAG_HIGH, data, response);
+      expect_equal("sequence_restart_turn", data[9], 1, "flag of link 41, whose second restart was out of turn");
+    end
+    peer_group_on[2] = 1;
+    write_register(ADDRESS_RESYNC_DEADLINE, 32'd2);
+    wait_cycles(300);
+    write_register(ADDRESS_RESYNC_DEADLINE, 32'd0);
+    wait_cycles(MODEL_LAG);
+    check_register(ADDRESS_SEQUENCE_FLAG_LOW);
+    check_register(ADDRESS_SEQUENCE_FLAG_HIGH);
+    write_register(ADDRESS_SEQUENCE_FLAG_LOW, 32'h0000_ffff);
+    write_register(ADDRESS_SEQUENCE_FLAG_HIGH, 32'hffff_0000);
+    wait_cycles(MODEL_LAG);
+    check_register(ADDRESS_SEQUENCE_FLAG_LOW);
+    check_register(ADDRESS_SEQUENCE_FLAG_HIGH);
+    write_register(ADDRESS_RESYNC_DEADLINE, 32'd256);
+    note($sformatf("%0d deadline misses", deadline_misses));
+    drain();
+    void'(active_links(6, links));
+    links.push_back(21);
+    links.push_back(2 * LINKS + 9);
+    settle_statistics(links, 2);
+  endtask
+
+  // limits and large requests
+  task automatic test_limits();
+    int links [$];
+    int pair;
+    int value;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    start_pairs(3, 12, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    peer_loss_permille = 10;
+    peer_resync_interval = 8;
+
+    // requests above 2^W, a starved low priority
+    write_limit(4, 1, 8);
+    write_limit(5, 0, 8);
+    write_limit(5, 7, 8);
+    write_limit(6, 2, 8);
+    request(4 * PRIORITIES + 1, 16384);
+    request(5 * PRIORITIES + 0, 20000);
+    request(6 * PRIORITIES + 2, 65535);
+    for (int n = 0; n < 40; n++)
+      request(5 * PRIORITIES + 7, 2);
+    wait_cycles(600);
+
+    // limit writes in traffic
+    note("limit writes in traffic");
+    for (int n = 0; n < 24; n++) begin
+      int g;
+      g = $urandom_range(GROUPS - 1, 0);
+      pair = request_pairs[g][$urandom_range(request_pairs[g].size() - 1, 0)];
+      case (n % 4)
+        0: value = 20;
+        1: value = 2;
+        2: value = 0;
+        default: value = 12;
+      endcase
+      write_limit(pair / PRIORITIES, pair % PRIORITIES, value);
+      wait_cycles($urandom_range(60, 10));
+    end
+
+    // restore, clip and error against a new limit
+    note("restore, clip and error against a new limit");
+    pair = pair_of(0, 7, 3);
+    peer_group_on[0] = 0;
+    write_limit(7, 3, 6);
+    request(pair, 3);
+    wait_cycles(200);
+    begin
+      logic [47:0] lost;
+      int errors_before;
+      int clips_before;
+      int restores_before;
+      restores_before = int'(cbfc_ref_model::statistics[7][EVENT_RESTORE]);
+      clips_before = int'(cbfc_ref_model::statistics[7][EVENT_CLIP]);
+      errors_before = int'(cbfc_ref_model::statistics[7][EVENT_ERROR]);
+      inject(0, peer_header_of(pair, 1, KIND_CREDIT), 0);
+      lost = peer_header_of(pair, 1, KIND_HEADER);
+      wait_cycles(40);
+      write_limit(7, 3, 4);
+      wait_cycles(20);
+      inject(0, peer_resync(pair), 0);
+      wait_cycles(20);
+      inject(0, peer_extra_credits(pair, 5, KIND_CREDIT), 0);
+      wait_cycles(20);
+      peer_cumulative[pair] = peer_cumulative[pair] + 24'd7;
+      inject(0, peer_resync(pair), 0);
+      wait_cycles(20);
+      inject(0, make_field(KIND_RESYNC, 7, 3, peer_cumulative[pair] - 24'd3, next_sequence(peer_sequence[pair])), 0);
+      peer_sequence[pair] = next_sequence(peer_sequence[pair]);
+      inject(0, peer_resync(pair), 10);
+      wait_injected(0);
+      expect_equal("case2_partition_limit", cbfc_ref_model::statistics[7][EVENT_RESTORE], restores_before + 1,
+                   "restores against the new limit");
+      expect_equal("case2_partition_limit", cbfc_ref_model::statistics[7][EVENT_CLIP], clips_before + 2,
+                   "clips against the new limit");
+      expect_equal("case2_partition_limit", cbfc_ref_model::statistics[7][EVENT_ERROR], errors_before + 1,
+                   "errors against the new limit");
+      request(pair, 4);
+      peer_group_on[0] = 1;
+    end
+
+    // limit width
+    write_limit(2, 2, 32'hffff_ffff);
+    check_register(ADDRESS_LIMIT + 16'(4 * (2 * PRIORITIES + 2)));
+    write_limit(2, 2, 12);
+
+    // clips
+    note("clips");
+    for (int g = 0; g < GROUPS; g++) begin
+      pair = request_pairs[g][0];
+      inject(g, peer_extra_credits(pair, 30, KIND_CREDIT), 0);
+    end
+    wait_cycles(300);
+    for (int g = 0; g < GROUPS; g++)
+      foreach (request_pairs[g][n])
+        write_limit(request_pairs[g][n] / PRIORITIES, request_pairs[g][n] % PRIORITIES, 12);
+    write_limit(4, 1, 0);
+    write_limit(5, 0, 0);
+    write_limit(5, 7, 0);
+    write_limit(6, 2, 0);
+    peer_loss_permille = 0;
+    if (granted_total[4 * PRIORITIES + 1] < 20 || granted_total[5 * PRIORITIES + 0] < 5 || granted_total[6 * PRIORITIES + 2] < 20)
+      fail("r4_large_request", $sformatf("grants of the large requests %0d %0d %0d", granted_total[4 * PRIORITIES + 1],
+                                         granted_total[5 * PRIORITIES + 0], granted_total[6 * PRIORITIES + 2]));
+    else
+      pass("r4_large_request");
+    drain();
+    check_register(ADDRESS_LIMIT + 16'(4 * (5 * PRIORITIES + 0)));
+    void'(active_links(7, links));
+    settle_statistics(links, 2);
+  endtask
+
+  // field order
+  task automatic test_order();
+    int links [$];
+    int a;
+    int b;
+    int c;
+    logic [47:0] header;
+    logic [47:0] other;
+    logic [47:0] resync;
+    int g;
+
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    g = 3;
+    peer_group_on[g] = 0;
+    a = pair_of(g, 9, 2);
+    b = pair_of(g, 9, 6);
+    c = pair_of(g, 9, 4);
+    write_limit(g * LINKS + 9, 2, 20);
+    write_limit(g * LINKS + 9, 6, 20);
+    write_limit(g * LINKS + 9, 4, 20);
+    request(a, 12);
+    request(b, 12);
+    request(c, 12);
+    wait_cycles(400);
+
+    // held header overtaken
+    note("held header overtaken");
+    header = peer_header_of(a, 3, KIND_HEADER);
+    inject(g, peer_resync(b), 0);
+    inject(g, peer_header_of(c, 2, KIND_CREDIT), 1);
+    inject(g, header, 30);
+    wait_injected(g);
+    expect_equal("r1_held_header", cbfc_ref_model::returned[a].cumulative, peer_cumulative[a], "returned count of the held pair");
+    expect_equal("r1_held_header", cbfc_ref_model::returned[a].sequence_number, peer_sequence[a], "sequence of the held pair");
+
+    // back-to-back fields
+    note("back-to-back fields");
+    for (int distance = 1; distance <= 3; distance++) begin
+      header = peer_header_of(a, 1, KIND_HEADER);
+      inject(g, header, 0);
+      inject(g, peer_resync(a), distance);
+      other = peer_header_of(b, 1, KIND_HEADER);
+      inject(g, other, distance + 4);
+      inject(g, peer_header_of(b, 1, KIND_CREDIT), 2 * distance + 4);
+      inject(g, peer_resync(b), 3 * distance + 4);
+      wait_injected(g);
+      expect_equal("r3_forwarding", cbfc_ref_model::returned[a].cumulative, peer_cumulative[a], "returned count after a return and a resync");
+      expect_equal("r3_forwarding", cbfc_ref_model::returned[b].cumulative, peer_cumulative[b], "returned count after two returns and a resync");
+    end
+    request(a, 4);
+    request(b, 4);
+
+    // resync ahead of its own header
+    note("resync racing a header");
+    header = peer_header_of(c, 2, KIND_HEADER);
+    resync = peer_resync(c);
+    inject(g, resync, 0);
+    inject(g, header, 1);
+    wait_injected(g);
+    expect_equal("r8_resync_race", cbfc_ref_model::returned[c].cumulative, peer_cumulative[c], "returned count after the race");
+    request(c, 4);
+
+    // fields two cycles after a restart
+    note("fields two cycles after a restart");
+    begin
+      int d;
+      int restarts_before;
+      d = pair_of(g, 10, 1);
+      restarts_before = int'(cbfc_ref_model::statistics[g * LINKS + 10][EVENT_RESTART]);
+      peer_sequence[d] = 15'd0;
+      inject(g, make_field(KIND_RESYNC, 10, 1, peer_cumulative[d], 15'd0), 0);
+      inject(g, peer_header_of(d, 1, KIND_HEADER), 2);
+      wait_injected(g);
+      expect_equal("case_forward_distance_2", cbfc_ref_model::returned[d].cumulative, peer_cumulative[d],
+                   "returned count after a restart and a header two cycles later");
+      expect_equal("case_forward_distance_2", cbfc_ref_model::statistics[g * LINKS + 10][EVENT_RESTART],
+                   restarts_before + 1, "restarts taken");
+      d = pair_of(g, 13, 1);
+      peer_sequence[d] = 15'd0;
+      inject(g, make_field(KIND_RESYNC, 13, 1, peer_cumulative[d], 15'd0), 0);
+      inject(g, peer_resync(d), 2);
+      wait_injected(g);
+      expect_equal("case_forward_distance_2", cbfc_ref_model::returned[d].cumulative, peer_cumulative[d],
+                   "returned count after a restart and a resync two cycles later");
+    end
+
+    // two resyncs back to back
+    note("two resyncs back to back");
+    begin
+      int r;
+      logic [47:0] lost;
+      int clips_before;
+      r = pair_of(g, 11, 0);
+      write_limit(g * LINKS + 11, 0, 1);
+      request(r, 1);
+      wait_cycles(120);
+      clips_before = int'(cbfc_ref_model::statistics[g * LINKS + 11][EVENT_CLIP]);
+      lost = peer_header_of(r, 1, KIND_HEADER);
+      inject(g, peer_resync(r), 0);
+      peer_cumulative[r] = peer_cumulative[r] + 24'd1;
+      inject(g, peer_resync(r), 1);
+      wait_injected(g);
+      expect_equal("case_restore_room", cbfc_ref_model::counter[r], 1, "counter after two restores with room for one");
+      expect_equal("case_restore_room", cbfc_ref_model::statistics[g * LINKS + 11][EVENT_CLIP], clips_before + 1,
+                   "clips of the second resync");
+      request(r, 1);
+    end
+
+    // sequence wrap
+    note("sequence wrap");
+    begin
+      int w;
+      int gaps_before;
+      w = pair_of(g, 12, 6);
+      gaps_before = int'(cbfc_ref_model::statistics[g * LINKS + 12][EVENT_GAP]);
+      inject(g, make_field(KIND_HEADER, 12, 6, 24'd0, 15'd16000), 0);
+      inject(g, make_field(KIND_HEADER, 12, 6, 24'd0, 15'd32000), 1);
+      inject(g, make_field(KIND_HEADER, 12, 6, 24'd0, 15'd32766), 2);
+      inject(g, make_field(KIND_RESYNC, 12, 6, peer_cumulative[w], 15'd32767), 3);
+      inject(g, make_field(KIND_HEADER, 12, 6, 24'd0, 15'd1), 4);
+      inject(g, make_field(KIND_HEADER, 12, 6, 24'd0, 15'd3), 5);
+      peer_sequence[w] = 15'd3;
+      wait_injected(g);
+      expect_equal("case_sequence_wrap", cbfc_ref_model::statistics[g * LINKS + 12][EVENT_GAP], gaps_before + 4,
+                   "gaps over the wrap");
+      expect_equal("case_sequence_wrap", cbfc_ref_model::returned[w].sequence_number, 3, "sequence after the wrap");
+    end
+
+    // resync behind the word
+    resync = make_field(KIND_RESYNC, 9, 4, peer_cumulative[c] - 24'd2, next_sequence(peer_sequence[c]));
+    peer_sequence[c] = next_sequence(peer_sequence[c]);
+    inject(g, resync, 0);
+    inject(g, peer_resync(c), 8);
+    wait_injected(g);
+    wait_cycles(200);
+    peer_group_on[g] = 1;
+    drain();
+    void'(active_links(4, links));
+    links.push_back(g * LINKS + 9);
+    links.push_back(g * LINKS + 10);
+    links.push_back(g * LINKS + 11);
+    links.push_back(g * LINKS + 12);
+    links.push_back(g * LINKS + 13);
+    settle_statistics(links, 2);
+  endtask
+
+  // restarts
+  task automatic test_restart();
+    int links [$];
+    int pair;
+    int q;
+
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(600);
+
+    // peer reset of group 1
+    note("peer restart");
+    for (pair = pair_of(1, 0, 0); pair < pair_of(2, 0, 0); pair++) begin
+      credits_lost[pair] = peer_buffer[pair] + peer_pending[pair];
+    end
+    for (int link = LINKS; link < 2 * LINKS; link++)
+      foreach (held_field[link][n])
+        credits_lost[link * PRIORITIES + field_priority(held_field[link][n])] += int'(field_value(held_field[link][n]));
+    reset_peer_group(1);
+    peer_sweep();
+    wait_cycles(400);
+    for (int link = LINKS; link < 2 * LINKS; link++)
+      if (cbfc_ref_model::statistics[link][EVENT_RESTART] < 2 * PRIORITIES)
+        fail("r9_restart", $sformatf("link %0d took %0d restarts", link, cbfc_ref_model::statistics[link][EVENT_RESTART]));
+      else
+        pass("r9_restart");
+    drain();
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(300);
+
+    // core reset and restart hold
+    note("core reset with restart hold");
+    drive_core_rst_n = 0;
+    wait_cycles(16);
+    for (int g = 0; g < GROUPS; g++)
+      request_pairs[g].delete();
+    drive_core_rst_n = 1;
+    for (pair = 0; pair < ALL_PAIRS; pair++)
+      credits_lost[pair] = 0;
+
+    // starting point
+    q = pair_of(2, 12, 5);
+    inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd100), 0);
+    inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd50), 1);
+    inject(2, make_field(KIND_RESYNC, 12, 5, peer_cumulative[q], 15'd101), 2);
+    inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd101), 3);
+    inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd102), 4);
+    peer_sequence[q] = 15'd102;
+    wait_ready();
+    for (int n = 0; n < 70; n++)
+      release_credits(pair_of(0, 3, 3), 255);
+    wait_injected(2);
+    expect_equal("case4_starting_point", cbfc_ref_model::returned[q].sequence_number, 102, "sequence after the starting point");
+    expect_equal("case4_starting_point", cbfc_ref_model::statistics[2 * LINKS + 12][EVENT_STALE], 1, "stale fields of the pair");
+
+    restart_procedure(2);
+    traffic_on = 0;
+    while (!peer_quiet())
+      wait_cycles(16);
+    peer_sweep();
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    wait_cycles(600);
+    drain();
+    void'(active_links(4, links));
+    links.push_back(2 * LINKS + 12);
+    settle_statistics(links, 2);
+  endtask
+
+  // repeated fields
+  task automatic test_stats();
+    int links [$];
+    logic [47:0] stale_a;
+    logic [47:0] stale_b;
+    logic [47:0] stale_c;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    start_pairs(1, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(400);
+    peer_group_on[0] = 0;
+    peer_group_on[1] = 0;
+    stale_a = make_field(KIND_HEADER, 3, 1, 24'd1, peer_sequence[pair_of(0, 3, 1)]);
+    stale_b = make_field(KIND_RESYNC, 2, 2, 24'd1, peer_sequence[pair_of(0, 2, 2)]);
+    stale_c = make_field(KIND_CREDIT, 3, 6, 24'd1, peer_sequence[pair_of(1, 3, 6)]);
+    note("repeated fields");
+    for (int n = 0; n < 700; n++) begin
+      inject(0, (n % 3 == 2) ? stale_b : stale_a, 0);
+      inject(1, stale_c, 0);
+    end
+    for (int n = 0; n < 40; n++) begin
+      axi_read(ADDRESS_STATISTICS + 16'(8 * ((LINKS + 3) * STATISTIC_KINDS + EVENT_STALE)), data, response);
+      expect_equal("r10_statistics", response, RESPONSE_OKAY, "statistics read during events");
+    end
+    wait_injected(0);
+    wait_injected(1);
+    peer_group_on[0] = 1;
+    peer_group_on[1] = 1;
+    drain();
+    links = '{2, 3, LINKS + 3};
+    for (int link = 0; link < ALL_LINKS; link += 5)
+      links.push_back(link);
+    settle_statistics(links, 4);
+  endtask
+
+  // cell bus
+  task automatic test_cellbus();
+    int links [$];
+    start_pairs(1, 16, 2);
+    traffic_on = 1;
+    cell_permille = 1000;
+    wait_cycles(200);
+    cell_permille = 0;
+    wait_cycles(60);
+    cell_permille = 500;
+    wait_cycles(400);
+    cell_permille = 100;
+    wait_cycles(300);
+    cell_permille = 1000;
+    drive_core_rst_n = 0;
+    wait_cycles(12);
+    drive_core_rst_n = 1;
+    wait_ready();
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(300);
+    cell_permille = 700;
+    wait_cycles(300);
+  endtask
+
+  // latency
+  task automatic test_latency();
+    int pair;
+    logic [47:0] resync;
+    int return_latency;
+    int resync_latency;
+
+    pair = pair_of(0, 5, 3);
+    peer_group_on[0] = 0;
+    write_limit(5, 3, 4);
+    request(pair, 12);
+    wait_cycles(200);
+
+    probe_pair = pair;
+    probe_field_cycle = -1;
+    probe_grant_cycle = -1;
+    inject(0, peer_header_of(pair, 4, KIND_HEADER), 0);
+    wait_cycles(60);
+    return_latency = int'(probe_grant_cycle - probe_field_cycle) - PICK_TO_PORT;
+    $display("FIGURE latency_return_cycles %0d", return_latency);
+    if (probe_grant_cycle < 0 || return_latency > 6)
+      fail("r14_latency", $sformatf("return to grant took %0d cycles beyond P", return_latency));
+    else
+      pass("r14_latency");
+    wait_cycles(100);
+
+    // resync latency
+    void'(peer_header_of(pair, 4, KIND_HEADER));
+    resync = peer_resync(pair);
+    probe_field_cycle = -1;
+    probe_grant_cycle = -1;
+    inject(0, resync, 0);
+    wait_cycles(60);
+    resync_latency = int'(probe_grant_cycle - probe_field_cycle) - PICK_TO_PORT;
+    $display("FIGURE latency_resync_cycles %0d", resync_latency);
+    if (probe_grant_cycle < 0 || resync_latency > 7)
+      fail("r14_latency", $sformatf("resync to grant took %0d cycles beyond P", resync_latency));
+    else
+      pass("r14_latency");
+    probe_pair = -1;
+    wait_cycles(100);
+    peer_group_on[0] = 1;
+    drain();
+    settle_statistics('{5}, 1);
+  endtask
+
+  initial begin
+    @(posedge core_clk);
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "loss": test_loss();
+      "stale": test_stale();
+      "limits": test_limits();
+      "order": test_order();
+      "restart": test_restart();
+      "stats": test_stats();
+      "cellbus": test_cellbus();
+      "latency": test_latency();
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        error_count++;
+      end
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    wait_cycles(MODEL_LAG + 8);
+    foreach (checks[name])
+      $display("CHECK %-24s %6d%s", name, checks[name], failures.exists(name) ? $sformatf("  FAILED %0d", failures[name]) : "");
+    $display("test %s: %0d cycles, %0d peer fields sent, %0d lost, %0d repeated", test_name, cycle, peer_sent, peer_lost,
+             peer_repeated);
+    for (int g = 0; g < GROUPS; g++)
+      $display("group %0d: %0d launches since the last reset, %0d data grants, %0d control cells", g, launches[g],
+               data_launches[g], control_launches[g]);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+endmodule
