@@ -55,3 +55,18 @@ signoff:
 	$(MAKE) signoff-$(TOP) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and the clock trunk report
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: all $(foreach level,$(CHECK_LEVELS),clock-trunk-$(level))
+	mkdir -p $(HANDOFF)
+	cp $(VIEWS)/$(PARTITION).lef $(VIEWS)/$(PARTITION)_*.lib $(HANDOFF)/
+	for level in $(CHECK_LEVELS); do \
+	  cp $(BUILD)/$$level/5_final.gds $(BUILD)/$$level/5_final.v $(BUILD)/$$level/5_final.spef $(BUILD)/$$level/5_final.def $(HANDOFF)/ ; \
+	  for suffix in gds v spef def; do mv $(HANDOFF)/5_final.$$suffix $(HANDOFF)/$$level.$$suffix; done ; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/ ; \
+	  python3 scripts/pin_order.py $(BUILD)/$$level/5_final.def > $(HANDOFF)/$$level.pin_order.csv ; \
+	  cp $(BUILD)/$$level/clock_trunk.rpt $(HANDOFF)/$$level.clock_trunk.rpt ; \
+	done
+	cp constraints/grade.tcl $(HANDOFF)/

@@ -484,7 +484,13 @@ the upper bits of the SRAM word whenever an accumulator has wrapped since the
 last pass. The accumulators are the largest item of the top.
 
 The figures that synthesis and the RTL settle are collected here. The synthesis
-column is filled from the first synthesis.
+column gives the synthesis of the built netlists (counter width 12). The first
+synthesis, at W = 14, gave 42,587 cells in the partition and 19,242 at the top,
+so W was set to 12, the lowest accepted width, to come nearest the planned
+24,000 cells. The partition stays 1.7 times its planned size, within the size
+limit of 48,000 cells, mainly because every ASAP7 scan flop has an inverted
+output only and each register that keeps its polarity needs an inverter, and
+because each of the 128-entry arrays has its own write selection.
 
 .. list-table::
    :header-rows: 1
@@ -495,31 +501,31 @@ column is filled from the first synthesis.
      - Synthesis
    * - Counter width W
      - 14
-     -
+     - 12
    * - Partition cells
      - 25,500
-     -
+     - 40,375
    * - Partition flops
      - 8,480
-     -
+     - 8,255
    * - Partition standard-cell area (um2)
      - 4,750
-     -
+     - 6,895
    * - Top cells
      - 16,700
-     -
+     - 19,151
    * - Top flops
      - 7,650
-     -
+     - 8,096
    * - Top standard-cell area (um2)
      - 3,660
-     -
+     - 6,298
    * - P, eligibility to ``n_grant`` (edges)
      - 4
-     -
+     - 5
    * - Q, ``n_grant`` to ``s_credit_out`` (cycles)
      - 1
-     -
+     - 1
    * - D for ``core_rst_n``, port to the last flop (``core_clk`` edges)
      - 6
      -
@@ -566,6 +572,11 @@ the estimate fills 56.7% of it. The target of 54% is met either with W = 13
 (about 4,575 um2, 54.6%) or with an outline of 143 x 68.04 um. The first
 synthesis decides between them, and the outline and die are then recomputed.
 
+As built, the partition holds 40,375 cells, and its outline at 54% is
+192.24 x 90.72 um (336 rows, 2.12:1), with the outline area set to 1.24 times
+the synthesized cell area plus the macros. After the clock tree and repair the
+routed partition fills 57.5%.
+
 The partition's signals route on M1 to M5. M6 carries its clock band and is
 otherwise left free for the cell bus, and the partition's abstract blocks only
 that band. The south row is placed R0 with its pins on the north edge, the north
@@ -584,6 +595,10 @@ the statistics, sequence checks and timers, and the first cell-bus stage, about
 port registers in the north channel, the distribution registers in the middle
 channel and the second cell-bus stage in the east channel.
 
+As built, the die is 464.40 x 213.84 um (2.17:1). The row channels are
+10.8 um and the column and east channels 11.664 um, and the top region is
+56.6 um wide.
+
 Cell bus
 --------
 
@@ -596,6 +611,11 @@ about half of the row's M6 free. The bus is repeated at the east edge of the top
 region and in the column channel, so that no span is longer than one partition
 (137 um of M6, about 40 ps of wire against the 70 ps slew limit). Stage 1
 to stage 2 is then a single cycle with three spans.
+
+With the partition 192 um wide, each span is about 200 um. Even a double-width
+M6 wire of that length reaches about 65 ps of transition by hand, and the
+routed top misses the 70 ps limit on every span (run top-014). The bus needs
+its own floorplan, or repeater sites kept inside the partitions; this is open.
 
 The port routes between the north and south channels and the middle channel
 cross the partitions on M7. The south side needs 449 routes over two partitions

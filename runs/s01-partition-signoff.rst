@@ -24,17 +24,23 @@ exceptions.
 Every setup miss started at ``core_rst_n``. The port fed the gating of all
 input registers directly, and the hold repair of the port path had put
 sixteen buffers in front of that gating, so 555 ps of input budget left no
-room. The reset is now registered beside the pin (commit 990778c), and the
-port drives that one flop. The bench, coverage, mutants, gatesim, power and
+room. Two causes were found. The route and final stages read the constraints
+without the clock-tree mark, so port budgets were taken from an ideal clock
+and hold repair padded every input path (fixed in the flow, run lg-012). The
+reset is also registered beside the pin now (commit 990778c), so the port
+drives one flop. The bench, coverage, mutants, gatesim, power and
 ir checks did not run, because the partition's configuration named only its
 own SRAM, while the bench that tests the partition in place also needs the
 top's. That entry was added, and the four limit bits above the counter width
 are listed as unread with their reason.
 
+A second whole run, started while the partition was being rebuilt, read
+mixed files and was stopped. The next complete run is recorded in s03.
+
 =========================  ==========  ==========
-figure                     run 1       next run
+figure                     run 1       run 3
 =========================  ==========  ==========
-setup slack, func SS       -162 ps     see s02
-hold slack                 +10.4 ps    see s02
-checks passed              19          see s02
+setup slack, func SS       -162 ps     +83.5 ps
+hold slack                 +10.4 ps    +10.6 ps
+checks passed              19          22
 =========================  ==========  ==========

@@ -1,10 +1,14 @@
 include = "signoff/cbfc_top.limits.toml"
 design = "designs/cbfc_top.json"
 
+# the routed stage signed off: 5_final, or 6_eco after the hold ECO
+[vars]
+final = "5_final"
+
 [files]
 synth = "build/cbfc_top/synth.v"
-def = "build/cbfc_top/5_final.def"
-gds = "build/cbfc_top/5_final.gds"
+def = "build/cbfc_top/$final.def"
+gds = "build/cbfc_top/$final.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +54,8 @@ sources.VSS = [
   ["M9", 42.984, 150.0], ["M9", 55.944, 150.0], ["M9", 94.824, 150.0], ["M9", 107.784, 150.0], ["M9", 146.664, 150.0], ["M9", 198.504, 150.0], ["M9", 250.344, 150.0], ["M9", 302.184, 150.0], ["M9", 354.024, 150.0], ["M9", 392.904, 150.0], ["M9", 405.864, 150.0], ["M9", 444.744, 150.0], ["M9", 457.704, 150.0],
   ["M9", 42.984, 200.0], ["M9", 55.944, 200.0], ["M9", 94.824, 200.0], ["M9", 107.784, 200.0], ["M9", 146.664, 200.0], ["M9", 198.504, 200.0], ["M9", 250.344, 200.0], ["M9", 302.184, 200.0], ["M9", 354.024, 200.0], ["M9", 392.904, 200.0], ["M9", 405.864, 200.0], ["M9", 444.744, 200.0], ["M9", 457.704, 200.0],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]", "axi_wstrb[0]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "every register and SRAM window is accessed as a whole 32-bit word, so the byte address bits, write strobes and protection bits are ignored, as the interface specification states"
