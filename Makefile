@@ -32,7 +32,7 @@ $(foreach corner,$(CORNER_NAMES),$(eval MACRO_LIBS_$(PARTITION)_$(corner) := $(R
 $(foreach corner,$(CORNER_NAMES),$(eval MACRO_LIBS_$(TOP)_$(corner) := $(RAM_LIB) $(VIEWS)/$(PARTITION)_$(corner).lib))
 MACRO_GDS_$(TOP) := $(BUILD)/$(PARTITION)/5_final.gds
 
-.PHONY: all ci ci-flow equivalence synth-% floorplan-% place-% cts-% route-% final-% gds-% views check-floorplan-% \
+.PHONY: all ci ci-flow equivalence synth-% floorplan-% place-% cts-% route-% final-% eco-% gds-% views check-floorplan-% \
         image-% clean-% FORCE
 .SECONDEXPANSION:
 
@@ -134,6 +134,23 @@ $(BUILD)/%/5_final.odb: $(BUILD)/%/stamps/final
 
 $(BUILD)/%/5_final.def $(BUILD)/%/5_final.v $(BUILD)/%/5_final.spef: $(BUILD)/%/5_final.odb ;
 
+# hold repair on the routed top, new and resized cells only, their nets routed again; the routed layout and
+# the partition's views are summed into the stamp but are no prerequisites, so that this stage never remakes
+# the stages before it when their inputs have moved on
+eco-%: $(BUILD)/%/6_eco.odb $(BUILD)/%/6_eco.gds ;
+
+eco_inputs = $(BUILD)/$(1)/5_final.odb $(BUILD)/$(1)/5_final.spef $(MACRO_LIBS_$(1)_slow) $(MACRO_LIBS_$(1)_fast) \
+             $(MACRO_LEFS_$(1)) $(MACRO_GDS_$(1))
+
+$(BUILD)/%/stamps/eco: flow/eco_hold.tcl flow/report_stage.tcl $(LAYOUT_COMMON) FORCE
+	$(call write_stamp,$(call corner_env,$*) $(shell sha256sum $(call eco_inputs,$*)))
+
+$(BUILD)/%/6_eco.odb: $(BUILD)/%/stamps/eco
+	$(call corner_env,$*) $(RUN_STAGE) flow/eco_hold.tcl > $(@D)/logs/6_eco.log 2>&1 || (tail -20 $(@D)/logs/6_eco.log; false)
+	grep "^eco_hold:" $(@D)/logs/6_eco.log
+
+$(BUILD)/%/6_eco.def $(BUILD)/%/6_eco.v $(BUILD)/%/6_eco.spef: $(BUILD)/%/6_eco.odb ;
+
 # layout stream: the routed design with the cells' layouts, and at the top the partitions' own streams
 $(BUILD)/%/stamps/gds: $(BUILD)/%/5_final.def flow/merge_gds.py $(SC_GDS) $$(MACRO_GDS_$$*) $(TECH_LEF) $(SC_LEF) \
     $$(MACRO_LEFS_$$*) FORCE
@@ -144,6 +161,15 @@ $(BUILD)/%/5_final.gds: $(BUILD)/%/stamps/gds
 	  $(MACRO_LEFS_$*) --gds $(SC_GDS) $(MACRO_GDS_$*) --allow-empty 'fake.*' -o $@ > $(@D)/logs/gds.log 2>&1 \
 	  || (tail -20 $(@D)/logs/gds.log; false)
 	tail -1 $(@D)/logs/gds.log
+
+$(BUILD)/%/stamps/eco_gds: $(BUILD)/%/6_eco.def flow/merge_gds.py $(SC_GDS) $(TECH_LEF) $(SC_LEF) FORCE
+	$(call write_stamp,$(shell sha256sum $(call eco_inputs,$*)))
+
+$(BUILD)/%/6_eco.gds: $(BUILD)/%/stamps/eco_gds
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/$*/6_eco.def --tech $(LAYER_TECH) --lef $(TECH_LEF) $(SC_LEF) \
+	  $(MACRO_LEFS_$*) --gds $(SC_GDS) $(MACRO_GDS_$*) --allow-empty 'fake.*' -o $@ > $(@D)/logs/eco_gds.log 2>&1 \
+	  || (tail -20 $(@D)/logs/eco_gds.log; false)
+	tail -1 $(@D)/logs/eco_gds.log
 
 # partition views for the top, from the routed partition; each corner's timing in a session of its own,
 # from a copy of the constraints without port drivers, which the model would count into its arcs

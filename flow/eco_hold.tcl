@@ -1,0 +1,121 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+read_stage $results/5_final.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+run_hook NET_LAYERS_HOOK
+
+# extracted wires at each corner
+set corners $::env(CORNERS)
+foreach corner $corners {
+  read_spef -corner $corner $results/5_final.spef
+}
+
+# hold and setup by corner, scan_en free as in the flow's repair
+proc report_slack {label} {
+  foreach corner $::corners {
+    foreach {side name} {min hold max setup} {
+      set worst ""
+      foreach path [sta::find_timing_paths -path_delay $side -corner [sta::find_corner $corner] -group_path_count 1] {
+        set slack [expr {[$path slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts [format "%s %s %s worst %.1f" $label $corner $name $worst]
+    }
+  }
+  puts [format "%s hold violators %d setup violators %d" $label [sta::endpoint_violation_count min] \
+    [sta::endpoint_violation_count max]]
+}
+report_slack before
+
+remove_fillers
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# hold repair on the routed wires; cells stay where they are, setup is kept
+set eco_hold_margin 10
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again -verbose
+
+# endpoints that the repair left under the margin (RSZ-0064, RSZ-9913) get a buffer in front of the pin,
+# where setup allows it; an sram data pin takes several rounds, since it needs about 50 ps
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin] {
+    set pin [get_full_name [$end pin]]
+    if {[get_property [get_pins $pin] slack_max] > 50} {
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name hold_eco -net_name hold_eco_net
+      incr count
+    }
+  }
+  puts "hold buffers at leftover endpoints, round $round: $count"
+  if {!$count} {
+    break
+  }
+}
+
+# only new and resized cells may move while legalizing
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_regions
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco cells: [expr {[llength $changed]}] new or resized"
+
+# wires of every net at a changed cell are routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco nets: [dict size $nets] routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+set stage eco_hold
+run_hook STAGE_HOOK
+write_db $results/6_eco.odb
+write_def $results/6_eco.def
+write_verilog -remove_cells [concat $filler_cells TAPCELL*] $results/6_eco.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/6_eco.spef
+}
+report_slack after
+source flow/report_stage.tcl
