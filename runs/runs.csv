@@ -26,4 +26,5 @@ top-012,2026-12-20,cbfc_top,4_route,-384.6,-161113.3,-520.7,120 gcell edges over
 top-013,2026-12-20,cbfc_top,5_final,-69.8,-374.4,-26.8,0 (81 gcell edges over the adjusted capacity),0,80188.6
 lg-013,2026-12-20,cbfc_link_group,5_final,71.0,0.0,10.6,0 (1 gcell edge over the adjusted capacity),0,9697.0
 top-014,2026-12-20,cbfc_top,5_final,-112.0,-644.7,-24.8,0 (188 gcell edges over the adjusted capacity),0,80210.0
+top-015,2026-12-20,cbfc_top,5_final,30.3,0.0,-15.2,0 (388 gcell edges over the adjusted capacity),0,80360.4
 top-eco-01,2026-12-20,cbfc_top,6_eco,30.3,0.0,9.2,not recorded (incremental),0,80600.4
