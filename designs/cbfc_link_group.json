@@ -44,7 +44,8 @@
       "+test=restart",
       "+test=stats",
       "+test=cellbus",
-      "+test=latency"
+      "+test=latency",
+      "+test=pairs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,7 +20,6 @@ module cbfc_tb;
 
   // input to effect, in edges
   localparam int RETURN_EDGE = 5;
-  localparam int RESTORE_EDGE = 6;
   localparam int RELEASE_EDGE = 5;
   localparam int REQUEST_EDGE = 5;
   localparam int LIMIT_EDGE = 5;
@@ -211,6 +210,7 @@ module cbfc_tb;
   logic [15:0] grant_history [GROUPS][HISTORY];
   logic [47:0] credit_out_history [GROUPS][HISTORY];
   bit ready_history [HISTORY];
+  bit taken_history [HISTORY];
   logic [767:0] cell_history [4];
   bit cell_valid_history [4];
 
@@ -316,6 +316,7 @@ module cbfc_tb;
   logic [15:0] release_inject [GROUPS][$];
   longint last_grant_cycle;
   bit first_cycle_probe;
+  bit junk_in_clear;
   int restarts_seen [ALL_PAIRS];
   int credits_lost [ALL_PAIRS];
   int requested_outstanding [ALL_PAIRS];
@@ -459,6 +460,7 @@ module cbfc_tb;
     probe_pair = -1;
     last_grant_cycle = 0;
     first_cycle_probe = 0;
+    junk_in_clear = 0;
     probe_field_cycle = -1;
     probe_grant_cycle = -1;
     cell_last_valid = '0;
@@ -482,8 +484,10 @@ module cbfc_tb;
         grant_history[g][h] = '0;
         credit_out_history[g][h] = '0;
       end
-      for (int h = 0; h < HISTORY; h++)
+      for (int h = 0; h < HISTORY; h++) begin
         ready_history[h] = 0;
+        taken_history[h] = 0;
+      end
       peer_group_on[g] = 1;
       request_cursor[g] = 0;
       peer_link_pointer[g] = 0;
@@ -551,8 +555,9 @@ module cbfc_tb;
       requested_now[g] = '0;
       pending_now[g] = '0;
       limit_touch_group[g] = -1000;
+      // the round-robin pointers start after link 0
       for (int q = 0; q < PRIORITIES; q++)
-        data_pointer[g][q] = 0;
+        data_pointer[g][q] = 1;
       resync_pointer[g] = 0;
       last_resync[g] = -1;
       resync_gap_from[g] = -1;
@@ -831,6 +836,11 @@ module cbfc_tb;
       end
       else begin
         peer_idle_step(g);
+        if (in_reset ? cycle > reset_cycle + RESET_DEPTH : junk_in_clear && cycle > release_cycle) begin
+          field = {$urandom(), $urandom()};
+          release_value = 16'($urandom());
+          request_value = 24'($urandom());
+        end
       end
       if (first_cycle_probe && ready_seen && cycle == ready_cycle && !in_reset) begin
         request_value = {1'b1, 4'd1, 3'd1, 16'd3};
@@ -842,6 +852,7 @@ module cbfc_tb;
       s_credit_in[48 * g +: 48] = field;
       s_release_in[16 * g +: 16] = release_value;
       n_request[24 * g +: 24] = request_value;
+      taken_history[slot(cycle)] = !in_reset && ready_seen;
       field_history[g][slot(cycle)] = field;
       release_history[g][slot(cycle)] = release_value;
       request_history[g][slot(cycle)] = request_value;
@@ -850,7 +861,8 @@ module cbfc_tb;
         probe_field_cycle = cycle;
     end
 
-    if (cells_on && !in_reset && cycle > release_cycle + RESET_DEPTH && $urandom_range(999, 0) < cell_permille) begin
+    if (cells_on && (in_reset ? cycle > reset_cycle + RESET_DEPTH && !drive_core_rst_n : cycle > release_cycle + RESET_DEPTH)
+        && $urandom_range(999, 0) < cell_permille) begin
       cell_in_valid = 1;
       for (int w = 0; w < CELL_WORDS; w++)
         cell_in[32 * w +: 32] = $urandom();
@@ -919,7 +931,7 @@ module cbfc_tb;
           deadline_seen[link] = 0;
           continue;
         end
-        arrival = field[47:46] == KIND_RESYNC && field_link(field) == l;
+        arrival = field[47:46] == KIND_RESYNC && field_link(field) == l && taken_history[slot(t - 2)];
         if (arrival)
           void'(cbfc_ref_model::observe_resync(link, field_priority(field), field_sequence(field)));
         if (deadline_end && !deadline_seen[link] && !arrival) begin
@@ -1140,15 +1152,19 @@ module cbfc_tb;
     launched = credit_out_history[g][slot(e + FIELD_PORT)];
     release_value = release_history[g][slot(e - RELEASE_EDGE)];
     request_value = request_history[g][slot(e - REQUEST_EDGE)];
-    if (e >= model_reset_edge - MODEL_LAG && e < model_blind_until) begin
+    if (!taken_history[slot(e - RETURN_EDGE)])
+      field = '0;
+    if (!taken_history[slot(e - RELEASE_EDGE)])
+      release_value = '0;
+    if (!taken_history[slot(e - REQUEST_EDGE)])
+      request_value = '0;
+    if (e >= model_reset_edge && e < model_blind_until) begin
       field = '0;
       release_value = '0;
       request_value = '0;
-      if (e >= model_reset_edge) begin
-        counter_grant = '0;
-        grant = '0;
-        launched = '0;
-      end
+      counter_grant = '0;
+      grant = '0;
+      launched = '0;
     end
 
     // grant counted at this edge
@@ -2178,6 +2194,8 @@ module cbfc_tb;
     logic [31:0] data;
     logic [1:0] response;
     int links [$];
+    int cut_link;
+    longint cut_count;
 
     start_pairs(2, 16, 4);
     traffic_on = 1;
@@ -2185,8 +2203,9 @@ module cbfc_tb;
     wait_cycles(600);
     write_register(ADDRESS_IDLE_TIME, 32'd40);
 
-    // response held across the reset
+    // response held across the reset; inputs during the clear must be ignored
     note("read held across the core reset");
+    junk_in_clear = 1;
     axi_hold_response = 1;
     axi_start(2, '0, '0, ADDRESS_IDLE_TIME);
     while (axi_rvalid_seen !== 1'b1)
@@ -2240,7 +2259,16 @@ module cbfc_tb;
 
     // read cut by a reset
     note("read accepted just before a core reset");
-    axi_start(2, '0, '0, ADDRESS_STATISTICS + 16'(8 * 3));
+    begin
+      int busiest;
+      busiest = 0;
+      for (int link = 0; link < ALL_LINKS; link++)
+        if (cbfc_ref_model::statistics[link][EVENT_CLIP] > cbfc_ref_model::statistics[busiest][EVENT_CLIP])
+          busiest = link;
+      cut_link = busiest;
+    end
+    cut_count = cbfc_ref_model::statistics[cut_link][EVENT_CLIP];
+    axi_start(2, '0, '0, ADDRESS_STATISTICS + 16'(8 * (cut_link * STATISTIC_KINDS + EVENT_CLIP)));
     while (!axi_read_accepted)
       wait_cycles(1);
     drive_core_rst_n = 0;
@@ -2249,10 +2277,11 @@ module cbfc_tb;
     axi_wait(600);
     if (axi_read_response == RESPONSE_SLVERR && axi_read_data == 0)
       pass("case6_slverr");
-    else if (axi_read_response == RESPONSE_OKAY)
+    else if (axi_read_response == RESPONSE_OKAY && axi_read_data == cut_count && cut_count != 0)
       pass("case6_slverr");
     else
-      fail("case6_slverr", $sformatf("response %0d to a read cut by a core reset", axi_read_response));
+      fail("case6_slverr", $sformatf("response %0d with data %0d to a read cut by a core reset", axi_read_response,
+                                     axi_read_data));
     note($sformatf("the cut read ended with response %0d", axi_read_response));
     wait_ready();
 
@@ -2424,8 +2453,17 @@ module cbfc_tb;
     peer_group_on[2] = 1;
     write_register(ADDRESS_RESYNC_DEADLINE, 32'd2);
     wait_cycles(300);
+
+    // windows of 16 cycles against one resync per link every 16 cycles, so some arrivals meet the window's end
+    write_register(ADDRESS_RESYNC_DEADLINE, 32'd1);
+    peer_resync_interval = 1;
+    wait_cycles(300);
+    peer_resync_interval = 8;
     write_register(ADDRESS_RESYNC_DEADLINE, 32'd0);
-    wait_cycles(MODEL_LAG);
+
+    // no resync arrives while flags are read, since the model sees them MODEL_LAG cycles late
+    peer_resyncs_on = 0;
+    wait_cycles(MODEL_LAG + 16);
     check_register(ADDRESS_SEQUENCE_FLAG_LOW);
     check_register(ADDRESS_SEQUENCE_FLAG_HIGH);
     write_register(ADDRESS_SEQUENCE_FLAG_LOW, 32'h0000_ffff);
@@ -2433,6 +2471,7 @@ module cbfc_tb;
     wait_cycles(MODEL_LAG);
     check_register(ADDRESS_SEQUENCE_FLAG_LOW);
     check_register(ADDRESS_SEQUENCE_FLAG_HIGH);
+    peer_resyncs_on = 1;
     write_register(ADDRESS_RESYNC_DEADLINE, 32'd256);
     note($sformatf("%0d deadline misses", deadline_misses));
     drain();
@@ -2837,6 +2876,72 @@ module cbfc_tb;
     wait_cycles(300);
   endtask
 
+  // every pair of group 0 with a small limit of its own, large requests and releases
+  task automatic pairs_round(int round);
+    int pair;
+    for (int g = 0; g < GROUPS; g++) begin
+      request_pairs[g].delete();
+      release_pairs[g].delete();
+    end
+    for (int p = 0; p < LINKS * PRIORITIES; p++) begin
+      pair = pair_of(0, p % LINKS, p / LINKS);
+      write_limit(p % LINKS, p / LINKS, 1 + (p * 7 + round * 3) % 6);
+      request_pairs[0].push_back(pair);
+      release_pairs[0].push_back(pair);
+    end
+    for (int link = LINKS; link < ALL_LINKS; link += 5) begin
+      write_limit(link, link % PRIORITIES, 8);
+      request_pairs[link / LINKS].push_back(link * PRIORITIES + link % PRIORITIES);
+      release_pairs[link / LINKS].push_back(link * PRIORITIES + link % PRIORITIES);
+    end
+    request(pair_of(0, 4, 5), 257);
+    request(pair_of(0, 9, 2), 300 + 37 * round);
+    request(pair_of(0, 14, 7), 1029);
+    request_target = 3;
+    release_largest = 255;
+    release_permille = 500;
+    peer_loss_permille = 10;
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(1500);
+
+    // links go idle with credits pending, so credit cells carry them
+    traffic_on = 0;
+    write_limit(4, 5, 0);
+    write_limit(9, 2, 0);
+    write_limit(14, 7, 0);
+    wait_cycles(300);
+    releases_on = 0;
+    peer_loss_permille = 0;
+    drain();
+  endtask
+
+  task automatic test_pairs();
+    int links [$];
+    write_register(ADDRESS_IDLE_TIME, 32'd64);
+    peer_resync_interval = 8;
+    pairs_round(0);
+    for (int l = 0; l < LINKS; l += 2)
+      links.push_back(l);
+    settle_statistics(links, 1);
+
+    // a core reset: every pair's limit, pointer and word starts again
+    note("core reset");
+    drive_core_rst_n = 0;
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    wait_ready();
+    restart_procedure(1);
+    write_register(ADDRESS_IDLE_TIME, 32'd64);
+    while (!peer_quiet())
+      wait_cycles(16);
+    peer_sweep();
+    pairs_round(1);
+    for (int n = 0; n < links.size(); n++)
+      links[n]++;
+    settle_statistics(links, 1);
+  endtask
+
   // latency
   task automatic test_latency();
     int pair;
@@ -2898,6 +3003,7 @@ module cbfc_tb;
       "stats": test_stats();
       "cellbus": test_cellbus();
       "latency": test_latency();
+      "pairs": test_pairs();
       default: begin
         $display("ERROR unknown test %s", test_name);
         error_count++;
