@@ -3,14 +3,9 @@ Top clock tree
 
 The tree builder, run from the clock port on the west edge (top-011), gave a
 tree 9 to 18 buffers deep whose cells landed in the channels far from where
-it had put them, since the rows between the partitions are full:
-
-.. code-block:: text
-
-   [WARNING CTS-0951] The rows have no places for a clock tree: the smallest takes 202.4 um^2,
-     and 17430.5 um^2 are free, in part in gaps too short for cells.
-   [INFO CTS-0901]  Latency 285.1 - 494.5 ps, skew 209.5 ps
-   1   2.3   25.7  205.1  308.2 ^ clkbuf_4_2_0_core_clk/Y (BUFx6f_ASAP7_75t_L)
+it had put them, since the rows between the partitions are full (the tree
+builder's messages are in ``tools/log_excerpts.rst``). Its latency ran from
+285.1 to 494.5 ps, a skew of 209.5 ps.
 
 The partitions' clock pins were reached at 151 ps and the second cell bus
 stage at 684 ps. The trunk is now placed by hand (``clock_root_path``,

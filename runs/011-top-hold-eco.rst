@@ -28,7 +28,7 @@ the slow and the fast corner, removes the fillers and opens an incremental
 global route. ``repair_timing -hold`` then runs with a margin of 10 ps, with
 cell moves turned off. The functional constraints leave ``scan_en`` free, so
 the scan hops are repaired too. The repair stopped at -10.8 ps with no more
-room in the rows near the misses (RSZ-0064, RSZ-9913). The endpoints that are
+room in the rows near the misses. The endpoints that are
 still under the margin and have more than 50 ps of setup slack then get a
 BUFx2 in front of the pin (``insert_buffer -load_pins``). This is done in up to
 three rounds, because an SRAM data pin needs several buffers. Every cell that

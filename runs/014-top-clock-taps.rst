@@ -202,10 +202,10 @@ short by up to 104 ps, mostly scan hops between differently gated groups in
 the statistics and cell bus slices, and inputs timed against the mean
 arrival, whose early reference and late capture differ by about 20% of the
 latency under the grade's derates. It ran out of room in the rows
-(RSZ-9913) and left -99.2 ps. The hold repair on the routed database then
+and left -99.2 ps. The hold repair on the routed database then
 added 3,740 buffers (margin 10 ps) or 1,181 (margin 4 ps), and in both cases
 the router stopped with 266 and 703 violations that it could no longer
-reduce (DRT-9910), so no parasitics could be extracted.
+reduce, so no parasitics could be extracted.
 
 =============================  ==========  ==========
 figure                         top-016     top-017
