@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CHECK_LEVELS := $(PARTITION) $(TOP)
 
-.PHONY: bench model function-% early-% checks scan-shift-% flat-timing slvt-share clock-trunk-% clock-tree-% clock-tree-flat \
+.PHONY: bump-sources bench model function-% early-% checks scan-shift-% flat-timing slvt-share clock-trunk-% clock-tree-% clock-tree-flat \
   signoff signoff-%
 
 # bench, mutants and coverage by the sign-off command, each level in a folder of its own
@@ -54,6 +54,10 @@ clock-tree-flat:
 clock-tree-%:
 	CLOCK_TREE_LEVEL=$* CLOCK_TREE_DEF=$(call final_stage,$*).def CLOCK_TREE_SPEF=$(call final_stage,$*).spef \
 	  $(TOP_FINAL_ENV) openroad -no_splash -threads 1 -exit scripts/clock_tree.tcl
+
+# feed points of the top's drop analysis, for [power] in signoff/cbfc_top.toml
+bump-sources: $(BUILD)/$(TOP)/6_eco.def
+	python3 scripts/bump_sources.py $< 40
 
 checks: xcheck $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) clock-trunk-$(level) clock-tree-$(level)) \
   clock-tree-flat flat-timing slvt-share

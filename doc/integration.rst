@@ -57,8 +57,10 @@ from ``scan_in[k]`` to ``scan_out[k]``, 16 of them through the partitions.
 Power
 -----
 
-The top's grid is fed from bumps of 16 um on a 50 um grid for each rail, with
-the VSS bumps offset by half a pitch in both directions, over the M9 straps.
+The top's grid is fed from bumps of 16 um on a 40 um grid for each rail, with
+the VSS bumps offset by half a pitch in both directions and the array centred
+on the die (60 VDD and 55 VSS bumps). Each pad lands on two or three M9 straps
+of its net.
 The static drop is shared as 1.4% at the top and 0.6% inside each partition.
 Each ``fakeregfile_64x64`` is counted at 1.2 mW and each ``fakeram_256x64``
 at 2.0 mW. The SRAM timing views are typical only, so paths through them are

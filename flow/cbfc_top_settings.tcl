@@ -22,9 +22,11 @@ set clock_trunk_layers {M6 M7}
 # power grid
 set strap_layer M5
 set strap_width 0.12
-set strap_pitch 5.4
-set upper_strap_width 1.6
+set strap_pitch 2.7
+set upper_strap_width 1.92
 set upper_strap_pitch 12.96
+# m9 at half the pitch of m8, so that each 16 um bump pad lands on two or three straps of its net
+set m9_strap_pitch 6.48
 
 # scan
 set scan_chains {16 17 18 19}

@@ -47,10 +47,10 @@ global_route -start_incremental
 set eco_hold_margin 4
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again -verbose
 
-# endpoints that the repair left within 2 ps (RSZ-0064, RSZ-9913) get a buffer in front of the pin, where
-# setup allows it; sign-off read up to 0.9 ps less hold than this session after extraction, and an sram data
-# pin takes several rounds, since it needs about 50 ps
-for {set round 1} {$round <= 3} {incr round} {
+# endpoints that the repair left within 2 ps get a buffer in front of the pin each round, where setup allows
+# it; sign-off read up to 0.9 ps less hold than this session after extraction, and an sram data pin or an input
+# timed against the mean arrival takes several rounds, since it needs 50 to 100 ps
+for {set round 1} {$round <= 8} {incr round} {
   set count 0
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
       -slack_max 2] {

@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -pitch [expr {2 * $half_pitch}] -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch {0.078 0.078}

@@ -39,3 +39,7 @@ top-019,2026-12-21,cbfc_top,5_final,34.4,0.0,-26.1,0 (not recorded),0,80258.3
 top-eco-05,2026-12-21,cbfc_top,6_eco,34.2,0.0,1.3,not recorded (incremental),0,80389.8
 top-020,2026-12-21,cbfc_top,5_final,32.2,0.0,-27.2,0 (not recorded),0,80321.3
 top-eco-06,2026-12-21,cbfc_top,6_eco,31.0,0.0,1.8,not recorded (incremental),0,80470.3
+top-021,2026-12-21,cbfc_top,5_final,32.2,0.0,-27.2,159 (global route congestion total),0,80321.3
+top-eco-07,2026-12-21,cbfc_top,6_eco,31.0,0.0,1.8,not recorded (incremental),0,80470.3
+top-022,2026-12-21,cbfc_top,5_final,56.9,0.0,-143.6,224 (global route congestion total),0,80025.0
+top-eco-08,2026-12-21,cbfc_top,6_eco,57.0,0.0,1.9,not recorded (incremental),0,80368.4
