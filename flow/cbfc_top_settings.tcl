@@ -50,14 +50,34 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
 set clock_max_slew 30
 set clock_root_path {58.0 106.92 156.0 106.92 254.0 106.92}
-# the taps' chains carry extra buffers where a region's tree is shallower than the partitions' own
+# the taps' chains carry extra buffers where a tap's tree is shallower than the partitions' own. the west
+# region's gates branch off its chain early, since the trees behind them take 50 to 180 ps, the cell bus
+# slices' longest, whose registers lie at both ends of the die
 set clock_taps {
-  west {141.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
-  east {355.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92}
-  south {254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4}
-  north {254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4}
+  west {141.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
+    28.0 106.92 28.0 106.92 28.0 106.92}
+  west_cells {28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
+  west_rows {28.0 106.92 28.0 106.92 28.0 106.92}
+  west_flags {28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
+  east {355.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92}
+  south {254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4}
+  north {254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4
+    254.0 208.4 254.0 208.4}
   middle {254.0 106.92}
 }
+set clock_tap_branches {west_cells {west 1} west_rows {west 1} west_flags {west 1}}
+set clock_tap_sinks {
+  west_cells u_cell_stage1.* ICG*
+  west_flags *u_flag_gate* ICG*
+  west_rows *u_row_gate* ICG*
+  west_rows u_axi_clock_gate.* ICG*
+}
+
+# balance after the tree, in steps of one buffer
+set clock_balance_reference middle
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 30
+set clock_balance_rounds 5
 set tree_macro_pins {fakeram_256x64 {clk}}
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 12

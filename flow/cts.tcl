@@ -44,14 +44,30 @@ if {[info exists clock_root_path]} {
   set sinks [lsearch -all -inline -not [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
   set root_net [trunk_chain $port_net $clock_root_path root]
   set clock_nets {}
-  dict for {region points} $clock_taps {
-    dict set tap_nets $region [trunk_chain $root_net $points $region]
-    lappend clock_nets [[dict get $tap_nets $region] getName]
+  dict for {tap points} $clock_taps {
+    set from $root_net
+    if {[info exists clock_tap_branches] && [dict exists $clock_tap_branches $tap]} {
+      lassign [dict get $clock_tap_branches $tap] parent index
+      set from [$block findNet clknet_${parent}_$index]
+    }
+    dict set tap_nets $tap [trunk_chain $from $points $tap]
+    lappend clock_nets [[dict get $tap_nets $tap] getName]
   }
+
+  # sinks by region, or by the first pattern of clock_tap_sinks that matches instance and master
   foreach iterm $sinks {
-    set region [[$iterm getInst] getRegion]
-    set region [expr {$region eq "NULL" ? "middle" : [$region getName]}]
-    $iterm connect [dict get $tap_nets $region]
+    set inst [$iterm getInst]
+    set region [$inst getRegion]
+    set tap [expr {$region eq "NULL" ? "middle" : [$region getName]}]
+    if {[info exists clock_tap_sinks]} {
+      foreach {name instances masters} $clock_tap_sinks {
+        if {[string match $instances [$inst getName]] && [string match $masters [[$inst getMaster] getName]]} {
+          set tap $name
+          break
+        }
+      }
+    }
+    $iterm connect [dict get $tap_nets $tap]
   }
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -257,6 +273,138 @@ foreach {iterm old_net} $detached {
   $buffer setPlacementStatus PLACED
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: clock from [$parent getName] beside [$nearest getName]"
 }
+
+# the builder balances neither the trees behind gates against each other nor the trees of different taps, so
+# the registers behind each gate and on each ungated leaf are delayed up to the mean of the reference tap's
+# registers, which it balanced to the partitions' own
+proc clock_group {iterm tap_names} {
+  set net [$iterm getNet]
+  set gate ""
+  while {1} {
+    if {[dict exists $tap_names [$net getName]]} {
+      return [list [dict get $tap_names [$net getName]] $gate]
+    }
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" $gate]
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$gate eq ""} {
+        set gate $driver
+      }
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+
+if {[info exists clock_balance_reference]} {
+  set tap_names {}
+  dict for {tap net} $tap_nets {
+    dict set tap_names [$net getName] $tap
+  }
+  set reference_pins {}
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] || ([$master isBlock] && ![dict exists $tree_macro_pins [$master getName]])} {
+      continue
+    }
+    lassign [clock_group $iterm $tap_names] tap gate
+    if {$tap eq $clock_balance_reference} {
+      lappend reference_pins $pin
+    } elseif {$tap ne "" && $gate ne ""} {
+      dict lappend groups [list gate $gate] $pin
+    } elseif {$tap ne ""} {
+      dict lappend groups [list net [$iterm getNet]] $pin
+    }
+  }
+
+  proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+
+  proc net_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        return [$other getInst]
+      }
+    }
+    return ""
+  }
+
+  # delay goes in front of the gate, of the leaf buffer where it drives the group alone, or else of a copy of
+  # the leaf buffer that takes the group's registers from a leaf that also feeds gates
+  set heads {}
+  dict for {key pins} $groups {
+    lassign $key kind object
+    if {$kind eq "gate"} {
+      dict set heads $key [$object findITerm CLK]
+      continue
+    }
+    set loads [lmap iterm [$object getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set driver [net_driver [lindex $loads 0]]
+    if {[llength $loads] == [llength $pins]} {
+      dict set heads $key [$driver findITerm A]
+    } else {
+      dict set heads $key [list $pins [[$driver getMaster] getName] $driver]
+    }
+  }
+
+  proc delay_head {head} {
+    if {[llength $head] == 1} {
+      set buffer_cell $::clock_balance_buffer
+      set loads [sta::db_to_sta_pin $head]
+      set place [[$head getInst] getLocation]
+    } else {
+      lassign $head loads buffer_cell driver
+      set place [$driver getLocation]
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [lmap value $place {microns $value}] \
+      -buffer_name clkdelay -net_name clkdelay_net
+    set pin [expr {[llength $head] == 1 ? $head : [sta::sta_to_db_pin [lindex $loads 0]]}]
+    return [[net_driver $pin] findITerm A]
+  }
+
+  # a group takes a buffer only where one step cannot carry it past the target, so that no group ends later
+  # than the reference, which sets the insertion delay; a round leaves one step to the next, since a step's
+  # delay varies with its load
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival $reference_pins]
+    set delayed 0
+    set inserted 0
+    dict for {key pins} $groups {
+      set shortfall [expr {$target - [mean_arrival $pins]}]
+      if {$shortfall < $clock_balance_step} {
+        continue
+      }
+      set count [expr {max(1, int($shortfall / $clock_balance_step) - 1)}]
+      for {set index 0} {$index < $count} {incr index} {
+        dict set heads $key [delay_head [dict get $heads $key]]
+      }
+      incr delayed
+      incr inserted $count
+    }
+    puts [format "clock balance, round %d: target %.1f ps, %d of %d groups delayed by %d buffers" $round $target \
+      $delayed [dict size $groups] $inserted]
+    if {!$delayed} {
+      break
+    }
+  }
+}
+
 global_connect
 join_regions
 detailed_placement
