@@ -79,3 +79,31 @@ hold, FF, shift (ps)           +2.0        +2.0
 router violations              0           0
 cell area (um2)                80,470      80,368
 =============================  ==========  ==========
+
+Via stacks
+----------
+
+The second whole run (s-top-03) found 767 M6 markers of the rule on M6's
+width across its direction (at most 640 nm) and 42 V7 enclosure markers, all
+in the stacks from the M5 straps to M8. Each stack was as tall as the M8 strap
+that it reaches, 20 or 21 cuts at a pitch of 0.078 um, so its M6 pad was
+1.5 um tall, and its V7 array was one cut longer than the M7 pad below it. The
+stacks now take at most eight cuts along the strap (0.6 um), in both grids.
+That triples the stacks' resistance, and the drop check alone, on the same
+trial layout as above, then read more. Pairs of 0.6 um M8 straps in place of
+one 1.92 um strap, with a stack of eight cuts on each, did worse:
+
+===================================================  =========  =========
+stacks from M5 to M8                                 VDD        VSS
+===================================================  =========  =========
+20 cuts, one 1.92 um M8 strap (M6 pads too tall)     1.371%     1.368%
+8 cuts, one 1.92 um M8 strap                         1.640%     1.644%
+8 cuts on each of two 0.6 um M8 straps               1.710%     1.887%
+===================================================  =========  =========
+
+The flow keeps one 1.92 um strap and eight cuts. Its worst points are the
+partitions' pins in the middle of each partition (11.5 mV), so the top's
+share of the drop is missed by about 0.24 points until the partitions are
+fed by more stacks, for example from M8 straps that the partition's own
+floorplan leaves room for beside its clock band. Splitting the stacks into
+single cuts would leave M6 pads under that layer's minimum area.

@@ -43,3 +43,8 @@ top-021,2026-12-21,cbfc_top,5_final,32.2,0.0,-27.2,159 (global route congestion 
 top-eco-07,2026-12-21,cbfc_top,6_eco,31.0,0.0,1.8,not recorded (incremental),0,80470.3
 top-022,2026-12-21,cbfc_top,5_final,56.9,0.0,-143.6,224 (global route congestion total),0,80025.0
 top-eco-08,2026-12-21,cbfc_top,6_eco,57.0,0.0,1.9,not recorded (incremental),0,80368.4
+top-023,2026-12-21,cbfc_top,4_route (stopped),39.7,0.0,-22.6,not recorded,not recorded,80387.2
+top-024,2026-12-21,cbfc_top,5_final,80.9,0.0,-23.5,not recorded,0,80127.4
+top-eco-09,2026-12-21,cbfc_top,6_eco,78.6,0.0,1.6,not recorded (incremental),0,80248.2
+top-025,2026-12-21,cbfc_top,5_final,58.9,0.0,-13.3,127 (global route congestion total),0,80225.8
+top-eco-10,2026-12-21,cbfc_top,6_eco,58.5,0.0,2.0,not recorded (incremental),0,80307.1
