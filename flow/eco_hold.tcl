@@ -47,13 +47,13 @@ global_route -start_incremental
 set eco_hold_margin 4
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again -verbose
 
-# endpoints that the repair left within 2 ps get a buffer in front of the pin each round, where setup allows
-# it; sign-off read up to 0.9 ps less hold than this session after extraction, and an sram data pin or an input
+# endpoints that the repair left within 4 ps get a buffer in front of the pin each round, where setup allows
+# it; sign-off read up to 2.6 ps less hold than this session after extraction, and an sram data pin or an input
 # timed against the mean arrival takes several rounds, since it needs 50 to 100 ps
 for {set round 1} {$round <= 8} {incr round} {
   set count 0
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max 2] {
+      -slack_max 4] {
     set pin [get_full_name [$end pin]]
     if {[get_property [get_pins $pin] slack_max] > 50} {
       insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name hold_eco -net_name hold_eco_net
