@@ -48,3 +48,4 @@ top-024,2026-12-21,cbfc_top,5_final,80.9,0.0,-23.5,not recorded,0,80127.4
 top-eco-09,2026-12-21,cbfc_top,6_eco,78.6,0.0,1.6,not recorded (incremental),0,80248.2
 top-025,2026-12-21,cbfc_top,5_final,58.9,0.0,-13.3,127 (global route congestion total),0,80225.8
 top-eco-10,2026-12-21,cbfc_top,6_eco,58.5,0.0,2.0,not recorded (incremental),0,80307.1
+top-eco-11,2026-12-21,cbfc_top,6_eco,58.6,0.0,3.4,not recorded (incremental),0,80347.2
