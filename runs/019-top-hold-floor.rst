@@ -26,5 +26,14 @@ run alone on top-eco-11 (``--only``, six jobs):
    OPEN  electrical   7 of 13 items passed
            fail slew/func/SS: 1900 pins over; worst bus_repeater277850/A 0.5006 ns (at most 0.07)
 
-The clocks check and a DRC run alone on the same layout had not finished when
-this was written; no whole run has been made on top-eco-11.
+A DRC run alone on the same layout (eight jobs, 3,022 s) passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3022 s
+
+The project's flat timing on top-eco-11 and lg-014 reads setup +26.6 ps and
+hold +13.7 ps at SS, and setup +285.1 ps and hold -11.2 ps at FF, the latter
+on the input ``cell_in[735]`` as on top-eco-10. The clocks check had not
+finished when this was written, and no whole run has been made on
+top-eco-11.
