@@ -74,5 +74,9 @@ for name in empty:
 if missing:
     sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
-layout.write(args.output)
+# no time stamps in the stream, so the same layout gives the same bytes and the same digest
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.output, save)
 print(f"{args.output}: {len(masters)} masters, {len(empty)} without layout")
