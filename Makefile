@@ -183,7 +183,7 @@ $(BUILD)/%/6_eco.gds: $(BUILD)/%/stamps/eco_gds
 # from a copy of the constraints without port drivers, which the model would count into its arcs
 views: $(VIEWS)/$(PARTITION).lef $(foreach corner,$(CORNER_NAMES),$(VIEWS)/$(PARTITION)_$(corner).lib) ;
 
-$(VIEWS)/stamps/lef: $(BUILD)/$(PARTITION)/5_final.odb flow/write_abstract.tcl flow/common.tcl \
+$(VIEWS)/stamps/lef: $(BUILD)/$(PARTITION)/5_final.odb flow/write_abstract.tcl flow/common.tcl flow/$(TOP)_settings.tcl \
     flow/$(PARTITION)_settings.tcl FORCE
 	$(call write_stamp,$(call stage_env,$(PARTITION)))
 
