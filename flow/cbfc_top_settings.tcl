@@ -50,14 +50,15 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
 set clock_max_slew 30
 set clock_root_path {58.0 106.92 156.0 106.92 254.0 106.92}
-# the taps' chains carry extra buffers where a tap's tree is shallower than the partitions' own. the west
+# the taps' chains carry extra buffers where a tap's tree is shallower than the partitions' own. the row
+# counters' gates take two, since their trees end one buffer (about 20 ps) after the reference tap's. the west
 # region's gates branch off its chain early, since the trees behind them take 50 to 180 ps, the cell bus
 # slices' longest, whose registers lie at both ends of the die
 set clock_taps {
   west {141.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
     28.0 106.92 28.0 106.92 28.0 106.92}
   west_cells {28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
-  west_rows {28.0 106.92 28.0 106.92 28.0 106.92}
+  west_rows {28.0 106.92 28.0 106.92}
   west_flags {28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
   east {355.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92}
   south {254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4}
@@ -80,6 +81,9 @@ set clock_balance_step 30
 set clock_balance_rounds 5
 set tree_macro_pins {fakeram_256x64 {clk}}
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
+# the srams hang one level above their nearest leaf, and the balance delays them to the reference: at leaf
+# depth, the one 33 um from its leaf's driver ended 9 ps after the registers
+set clock_macro_levels_up 1
 set hold_margin 12
 
 # routing

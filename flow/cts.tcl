@@ -262,6 +262,20 @@ foreach {iterm old_net} $detached {
     }
   }
   set parent [[$nearest findITerm A] getNet]
+  # where set, the sram hangs further up the tree and the balance below brings it to the reference's depth
+  set levels [expr {[info exists clock_macro_levels_up] ? $clock_macro_levels_up : 0}]
+  for {set level 0} {$level < $levels} {incr level} {
+    set above ""
+    foreach load [$parent getITerms] {
+      if {[$load isOutputSignal] && [[$load getInst] findITerm A] ne ""} {
+        set above [[[$load getInst] findITerm A] getNet]
+      }
+    }
+    if {$above eq "" || $above in [dict values $tap_nets]} {
+      break
+    }
+    set parent $above
+  }
   set name [string map {. _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
   set net [odb::dbNet_create $block clknet_macro_$name]
