@@ -27,7 +27,8 @@ close $file
 # the top's drop analysis puts the current of each supply pin shape at the shape's centre, so a strap given as
 # one shape draws all its current in the clock band, where no cell is. each m5 strap is therefore given as
 # segments of half the spacing between the top's m8 straps, whose boundaries lie midway between them, so that
-# the current is spread along the strap as the cells draw it and every stack from m8 lands inside one segment
+# the current is spread along the strap as the cells draw it and every stack from m8 lands inside one segment.
+# inside the clock band, which closes m6, the segments give way to one boundary at the band's centre
 set top_settings [interp create -safe]
 set file [open flow/cbfc_top_settings.tcl]
 $top_settings eval [read $file]
@@ -40,7 +41,7 @@ set segment [expr {$strap_spacing / 2}]
 set band_centre [expr {[microns [$die yMax]] / 2}]
 
 proc split_rect {line} {
-  global segment band_centre
+  global segment band_centre band_bottom clock_band_height
   if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
     error "unparsed pin shape: $line"
   }
@@ -56,8 +57,23 @@ proc split_rect {line} {
     }
   }
   lappend bounds $y1
+  # the band closes m6, so no segment may lie inside it: the boundaries there give way to one at its centre
+  set band_top [expr {$band_bottom + $clock_band_height}]
+  set kept {}
+  foreach bound $bounds {
+    if {$bound <= $band_bottom + 0.001 || $bound >= $band_top - 0.001 || $bound == $y0 || $bound == $y1} {
+      lappend kept $bound
+    }
+  }
+  if {$y0 < $band_centre - 0.001 && $y1 > $band_centre + 0.001} {
+    lappend kept $band_centre
+  }
+  set bounds [lsort -real -unique $kept]
   set rects {}
   foreach low [lrange $bounds 0 end-1] high [lrange $bounds 1 end] {
+    if {$low >= $band_bottom - 0.001 && $high <= $band_top + 0.001} {
+      error "pin segment $low to $high lies inside the clock band: $line"
+    }
     lappend rects [format "%sRECT %s %.3f %s %.3f ;" $indent $x0 $low $x1 $high]
   }
   return $rects
