@@ -49,11 +49,19 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing
 
 # endpoints that the repair left within 4 ps get a buffer in front of the pin each round, where setup allows
 # it; sign-off read up to 2.6 ps less hold than this session after extraction, and an sram data pin or an input
-# timed against the mean arrival takes several rounds, since it needs 50 to 100 ps
+# timed against the mean arrival takes several rounds, since it needs 50 to 100 ps. an endpoint whose worst
+# hold path starts at an input port keeps 16 ps: there sign-off's own extraction and reference register read
+# 10.4 ps less than this session (cell_in[623] into the cell bus first stage, -7.6 ps against +2.8 ps at FF)
+set eco_input_margin 16
 for {set round 1} {$round <= 8} {incr round} {
   set count 0
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max 4] {
+      -slack_max [expr {max($eco_hold_margin, $eco_input_margin)}]] {
+    set start [get_full_name [get_property $end startpoint]]
+    set margin [expr {[string first / $start] < 0 ? $eco_input_margin : $eco_hold_margin}]
+    if {[$end slack] * 1e12 >= $margin} {
+      continue
+    }
     set pin [get_full_name [$end pin]]
     if {[get_property [get_pins $pin] slack_max] > 50} {
       insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name hold_eco -net_name hold_eco_net
