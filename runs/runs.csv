@@ -49,3 +49,10 @@ top-eco-09,2026-12-21,cbfc_top,6_eco,78.6,0.0,1.6,not recorded (incremental),0,8
 top-025,2026-12-21,cbfc_top,5_final,58.9,0.0,-13.3,127 (global route congestion total),0,80225.8
 top-eco-10,2026-12-21,cbfc_top,6_eco,58.5,0.0,2.0,not recorded (incremental),0,80307.1
 top-eco-11,2026-12-21,cbfc_top,6_eco,58.6,0.0,3.4,not recorded (incremental),0,80347.2
+lg-015,2026-12-21,cbfc_link_group,5_final,23.7,0.0,10.9,0 (as lg-014),0,9657.2
+top-026,2026-12-21,cbfc_top,1_floorplan (stopped: PDN-0006 on a pin segment under the clock band),not reached,not reached,not reached,not reached,not reached,not reached
+top-027,2026-12-21,cbfc_top,5_final,61.9,0.0,-5.9,not recorded,0,80331.0
+top-eco-12,2026-12-21,cbfc_top,6_eco,61.3,0.0,3.6,not recorded (incremental),0,80404.2
+top-028,2026-12-21,cbfc_top,5_final,85.4,0.0,-33.8,936 (global route congestion total),0,80017.8
+top-eco-13,2026-12-21,cbfc_top,6_eco,85.4,0.0,2.8,not recorded (incremental),0,80264.9
+top-eco-14,2026-12-21,cbfc_top,6_eco,85.4,0.0,3.3,not recorded (incremental),0,80286.2
