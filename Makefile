@@ -91,9 +91,12 @@ $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 	$(SYNTH_ENV_$*) OUT_DIR=$(@D) $(SYNTHESIZE) > $(@D)/logs/synth.log 2>&1 || (tail -20 $(@D)/logs/synth.log; false)
 	$(call synth_summary,$(@D)/logs/synth.log)
 
-# floorplan, power grid and scan swap
+# floorplan, power grid and scan swap; the cell bus repeaters of the partition, and the top's cell bus spans
+FLOORPLAN_EXTRA_$(PARTITION) := flow/cell_through.tcl flow/cell_through_keep.tcl flow/$(TOP)_settings.tcl
+PLACE_EXTRA_$(PARTITION) := flow/cell_through_keep.tcl
+PLACE_EXTRA_$(TOP) := flow/cell_bus.tcl
 $(BUILD)/%/stamps/floorplan: $(BUILD)/%/synth.v $$(MACRO_LEFS_$$*) flow/floorplan_$$(subst cbfc_,,$$*).tcl \
-    flow/power_grid_$$(subst cbfc_,,$$*).tcl flow/tracks.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) $$(MACRO_LIBS_$$*_slow) FORCE
+    flow/power_grid_$$(subst cbfc_,,$$*).tcl flow/tracks.tcl flow/scan_swap.tcl $$(FLOORPLAN_EXTRA_$$*) $(LAYOUT_COMMON) $$(MACRO_LIBS_$$*_slow) FORCE
 	$(call write_stamp,$(call stage_env,$*) $(CI_FLOW))
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/stamps/floorplan
@@ -101,7 +104,7 @@ $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/stamps/floorplan
 	$(call stage_env,$*) $(RUN_STAGE) flow/floorplan_$(subst cbfc_,,$*).tcl > $(@D)/logs/1_floorplan.log 2>&1 || (tail -20 $(@D)/logs/1_floorplan.log; false)
 
 # placement and scan chains
-$(BUILD)/%/stamps/place: $(BUILD)/%/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/cell_bus.tcl \
+$(BUILD)/%/stamps/place: $(BUILD)/%/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $$(PLACE_EXTRA_$$*) \
     flow/report_placement.tcl flow/check_design.tcl $(LAYOUT_COMMON) $$(MACRO_LIBS_$$*_slow) FORCE
 	$(call write_stamp,$(call stage_env,$*) $(CI_FLOW))
 

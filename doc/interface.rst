@@ -195,8 +195,10 @@ the link within the group.
 Partition ports
 ===============
 
-All inputs other than ``core_clk`` are registered at the partition boundary,
-and all outputs come from flops. While its reset is active and until
+All inputs other than ``core_clk`` and the cell bus lanes are registered at
+the partition boundary, and all outputs other than the lanes come from flops.
+The lanes carry the top's cell bus across the partition through one buffer
+each, with pins on M5 at the middle of the partition. While its reset is active and until
 ``clear_done`` rises, the partition ignores ``credit_in``, ``release_in``,
 ``request_in``, ``resync_request`` and ``limit_in``, and its outputs are all
 zero. The budgets are the partition's, derived in *Madtom-CBFC
@@ -308,6 +310,18 @@ Specification*, section Timing.
      - core_clk
      - 2 ns in shift
      - scan chain outputs (tied to 0 in the RTL, stitched after placement)
+   * - ``cell_through_in``
+     - in
+     - 385
+     - core_clk
+     - 300 ps
+     - cell bus lanes from the west, one buffer to ``cell_through_out``
+   * - ``cell_through_out``
+     - out
+     - 385
+     - core_clk
+     - 555 ps
+     - cell bus lanes to the east
 
 Formats
 =======

@@ -2,11 +2,14 @@
 set core_utilization 54
 set core_aspect_ratio 2.2
 set min_core_height 62
+# the top's floorplan, bumps and supply sources are built on this width
+set min_core_width 190.512
 set place_area_growth 1.24
 set macro_halo {2.16 1.08}
 set tap_distance 25
 set pin_edge top
 set clock_band_height 4.32
+set through_buffer BUFx24_ASAP7_75t_L
 
 # routing layers
 set signal_layers {M2 M5}

@@ -4,11 +4,18 @@ read_netlist
 # outline: height in steps of eight rows, width in steps of sites and m5 tracks
 set areas [netlist_areas]
 set cell_area [dict get $areas cells]
+
+# the cell bus repeaters are left out, so that the outline, around which the top is planned, stands
+foreach port [get_ports -quiet cell_through_out*] {
+  set repeater [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getFirstOutput]
+  set master [[$repeater getInst] getMaster]
+  set cell_area [expr {$cell_area - [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
 set macro_area [dict get $areas fakeregfile_64x64]
 set core_area [expr {($cell_area * $place_area_growth + $macro_area) / ($core_utilization / 100.0)}]
 set core_height [expr {max($min_core_height, sqrt($core_area / $core_aspect_ratio))}]
 set core_height [expr {ceil($core_height / 2.16) * 2.16}]
-set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+set core_width [expr {max($min_core_width, ceil($core_area / $core_height / 0.432) * 0.432)}]
 set margin_x 0.864
 set margin_y 1.08
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -52,7 +59,9 @@ source flow/power_grid_link_group.tcl
 # pins on the north edge, clock in the middle
 set middle [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -force_to_die_boundary
+source flow/cell_through.tcl
 set signal_ports [lsearch -all -inline -not -exact [lmap port [get_ports *] {get_full_name $port}] core_clk]
+set signal_ports [lsearch -all -inline -not -glob $signal_ports cell_through_*]
 set_io_pin_constraint -pin_names $signal_ports -region top:*
 set groups {}
 foreach bus {credit_in release_in request_in grant_out credit_out resync_request limit_in event_out cfg_idle_time scan_in scan_out} {

@@ -10,8 +10,12 @@ if {[llength [[ord::get_db_block] getRegions]]} {
 global_placement {*}$placement_options
 source flow/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
-if {[info exists bus_registers]} {
+if {[info exists bus_buffer]} {
   source flow/cell_bus.tcl
+}
+
+if {[llength [get_ports -quiet cell_through_in*]]} {
+  source flow/cell_through_keep.tcl
 }
 
 # a buffer on every port, then electrical repair and legal placement

@@ -16,7 +16,9 @@ module cbfc_link_group
   output logic        clear_done,
   input  logic        scan_en,
   input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
+  output logic [3:0]  scan_out,
+  input  logic [CELL_THROUGH_WIDTH-1:0] cell_through_in,
+  output logic [CELL_THROUGH_WIDTH-1:0] cell_through_out
 );
 
   localparam int W = COUNT_WIDTH;
@@ -24,6 +26,9 @@ module cbfc_link_group
 
   // chains are stitched after placement
   assign scan_out = '0;
+
+  // the top's cell bus, repeated at the middle of the partition
+  assign cell_through_out = cell_through_in;
 
   // reset tree and bank clear
   // outputs and clear_done fall at the first edge of a reset, before the tree reaches the units

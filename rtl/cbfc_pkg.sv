@@ -17,6 +17,9 @@ package cbfc_pkg;
   localparam int VALUE_WIDTH = 24;
   localparam int SEQUENCE_WIDTH = 15;
 
+  // cell bus bits that cross one partition row, valid included
+  localparam int CELL_THROUGH_WIDTH = 385;
+
   // field kinds
   localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_HEADER = 2'd1;

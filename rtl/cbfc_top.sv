@@ -133,6 +133,17 @@ module cbfc_top (
 
   logic [767:0] cell_middle;
   logic         cell_middle_valid;
+  logic [767:0] cell_across;
+  logic         cell_across_valid;
+
+  // cell bus between the stages: the south row's partitions repeat the low bits, the north row's the rest.
+  // the north row's last lane carries a copy of the valid bit, so that no lane is left undriven
+  logic [2*cbfc_pkg::CELL_THROUGH_WIDTH-1:0] cell_west_through;
+  logic [2*cbfc_pkg::CELL_THROUGH_WIDTH-1:0] cell_column_through;
+  logic [2*cbfc_pkg::CELL_THROUGH_WIDTH-1:0] cell_east_through;
+
+  assign cell_west_through = {cell_middle_valid, cell_middle_valid, cell_middle};
+  assign {cell_across_valid, cell_across} = cell_east_through[768:0];
 
   // axi clock
   always_ff @(posedge core_clk) begin
@@ -206,7 +217,9 @@ module cbfc_top (
     .clear_done(clear_done[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[0 +: 4]),
-    .scan_out(scan_out[0 +: 4])
+    .scan_out(scan_out[0 +: 4]),
+    .cell_through_in(cell_west_through[0 +: cbfc_pkg::CELL_THROUGH_WIDTH]),
+    .cell_through_out(cell_column_through[0 +: cbfc_pkg::CELL_THROUGH_WIDTH])
   );
 
   cbfc_link_group u_group1 (
@@ -225,7 +238,9 @@ module cbfc_top (
     .clear_done(clear_done[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[4 +: 4]),
-    .scan_out(scan_out[4 +: 4])
+    .scan_out(scan_out[4 +: 4]),
+    .cell_through_in(cell_column_through[0 +: cbfc_pkg::CELL_THROUGH_WIDTH]),
+    .cell_through_out(cell_east_through[0 +: cbfc_pkg::CELL_THROUGH_WIDTH])
   );
 
   cbfc_link_group u_group2 (
@@ -244,7 +259,9 @@ module cbfc_top (
     .clear_done(clear_done[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[8 +: 4]),
-    .scan_out(scan_out[8 +: 4])
+    .scan_out(scan_out[8 +: 4]),
+    .cell_through_in(cell_west_through[cbfc_pkg::CELL_THROUGH_WIDTH +: cbfc_pkg::CELL_THROUGH_WIDTH]),
+    .cell_through_out(cell_column_through[cbfc_pkg::CELL_THROUGH_WIDTH +: cbfc_pkg::CELL_THROUGH_WIDTH])
   );
 
   cbfc_link_group u_group3 (
@@ -263,7 +280,9 @@ module cbfc_top (
     .clear_done(clear_done[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[12 +: 4]),
-    .scan_out(scan_out[12 +: 4])
+    .scan_out(scan_out[12 +: 4]),
+    .cell_through_in(cell_column_through[cbfc_pkg::CELL_THROUGH_WIDTH +: cbfc_pkg::CELL_THROUGH_WIDTH]),
+    .cell_through_out(cell_east_through[cbfc_pkg::CELL_THROUGH_WIDTH +: cbfc_pkg::CELL_THROUGH_WIDTH])
   );
 
   // the top's own chains are stitched after placement
@@ -493,8 +512,8 @@ module cbfc_top (
     .core_clk(core_clk),
     .reset_n(cell_east_reset_n),
     .scan_en(scan_en),
-    .data_in(cell_middle),
-    .valid_in(cell_middle_valid),
+    .data_in(cell_across),
+    .valid_in(cell_across_valid),
     .data_out(cell_out),
     .valid_out(cell_out_valid)
   );

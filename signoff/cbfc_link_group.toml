@@ -24,12 +24,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and the RTL ties scan_out low"
 
-# budgets against the top's distribution and port registers
+# budgets against the top's distribution and port registers, and the top's cell bus through the partition
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.555]
+input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "credit_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "release_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "request_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "resync_request*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "limit_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "*"

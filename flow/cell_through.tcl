@@ -1,0 +1,167 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set height [microns [$die yMax]]
+set m5 [[ord::get_db_tech] findLayer M5]
+
+# the top's m8 straps, whose stacks close m6 over their width, from the top's settings
+set top_settings [interp create -safe]
+set file [open flow/cbfc_top_settings.tcl]
+$top_settings eval [read $file]
+close $file
+set row_distance [expr {$height + [$top_settings eval {set row_channel_width}]}]
+set upper_strap_pitch [$top_settings eval {set upper_strap_pitch}]
+set upper_strap_width [$top_settings eval {set upper_strap_width}]
+interp delete $top_settings
+set half_pitch [expr {$row_distance / round($row_distance / ($upper_strap_pitch / 2))}]
+
+# free heights for the lanes: off the clock band, off the straps, which lie symmetric about the band in
+# both rows, and half a micron from the edges
+set keep_out [expr {$upper_strap_width / 2 + 0.15}]
+set band_centre [expr {$height / 2}]
+set closed [list [expr {$band_centre - $clock_band_height / 2 - 0.15}] [expr {$band_centre + $clock_band_height / 2 + 0.15}]]
+for {set k 0} {$k < 2 * round($height / $half_pitch) + 2} {incr k} {
+  foreach side {-1 1} {
+    set centre [expr {$band_centre + $side * ($k + 0.5) * $half_pitch}]
+    lappend closed [expr {$centre - $keep_out}] [expr {$centre + $keep_out}]
+  }
+}
+set free {}
+set low 0.5
+foreach {y0 y1} [lsort -real -stride 2 -index 0 $closed] {
+  if {$y0 > $low} {
+    lappend free $low [expr {min($y0, $height - 0.5)}]
+  }
+  set low [expr {max($low, $y1)}]
+  if {$low >= $height - 0.5} {
+    break
+  }
+}
+if {$low < $height - 0.5} {
+  lappend free $low [expr {$height - 0.5}]
+}
+set free_length 0.0
+foreach {y0 y1} $free {
+  set free_length [expr {$free_length + $y1 - $y0}]
+}
+
+# the bits in order from south to north, spread evenly over the free heights
+set inputs [lsort -dictionary [lmap port [get_ports cell_through_in*] {get_full_name $port}]]
+set bits [llength $inputs]
+set spacing [expr {$free_length / $bits}]
+if {$spacing < 0.128} {
+  error "cell through: $bits lanes in $free_length um leave [format %.3f $spacing] um each"
+}
+set lanes {}
+set position [expr {$spacing / 2}]
+foreach {y0 y1} $free {
+  while {$position < $y1 - $y0 && [llength $lanes] < $bits} {
+    lappend lanes [expr {$y0 + $position}]
+    set position [expr {$position + $spacing}]
+  }
+  set position [expr {$position - ($y1 - $y0)}]
+}
+if {[llength $lanes] != $bits} {
+  error "cell through: [llength $lanes] lanes for $bits bits"
+}
+
+# pins on m5 tracks in four columns each side of the strap nearest the middle, inputs west of it,
+# so that a pin covers several m6 tracks and its neighbours in the column stay apart
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box getTechLayer] eq $m5} {
+      lappend straps [microns [$box xMin]] [microns [$box xMax]]
+    }
+  }
+}
+set through_middle [expr {[microns [$die xMax]] / 2}]
+set strap_x0 0
+set strap_x1 0
+foreach {x0 x1} $straps {
+  if {abs(($x0 + $x1) / 2 - $through_middle) < abs(($strap_x0 + $strap_x1) / 2 - $through_middle)} {
+    set strap_x0 $x0
+    set strap_x1 $x1
+  }
+}
+set input_track [expr {floor(($strap_x0 - 0.3 - 0.012) / 0.048)}]
+set output_track [expr {ceil(($strap_x1 + 0.3 - 0.012) / 0.048)}]
+set pin_height 0.384
+set columns 4
+
+proc through_pin {name x y} {
+  global block m5 pin_height
+  set bterm [$block findBTerm $name]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $m5 [dbu [expr {$x - 0.012}]] [dbu [expr {$y - $pin_height / 2}]] \
+    [dbu [expr {$x + 0.012}]] [dbu [expr {$y + $pin_height / 2}]]
+  $pin setPlacementStatus FIRM
+}
+
+# the buffer of each bit fixed in the row under its lane, beside the strap, clear of taps
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box xMin]] < $through_middle - 10 && [microns [$box xMax]] > $through_middle + 10} {
+    lappend rows [list [microns [$box yMin]] $row]
+  }
+}
+set rows [lsort -real -index 0 $rows]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [microns [$box xMin]] [microns [$box xMax]]]
+  }
+}
+set buffer_master [$db findMaster $through_buffer]
+set buffer_width [microns [$buffer_master getWidth]]
+set start_x [expr {$strap_x0 - $buffer_width}]
+set next_x [dict create]
+
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set y [lindex $lanes $bit]
+  set column [expr {$bit % $columns}]
+  through_pin "cell_through_in\[$bit\]" [expr {0.012 + 0.048 * ($input_track - 2 * $column)}] $y
+  through_pin "cell_through_out\[$bit\]" [expr {0.012 + 0.048 * ($output_track + 2 * $column)}] $y
+
+  set buffer [[[$block findBTerm "cell_through_out\[$bit\]"] getNet] getFirstOutput]
+  if {$buffer eq "NULL" || [llength [[[$block findBTerm "cell_through_in\[$bit\]"] getNet] getITerms]] != 1} {
+    error "cell through: bit $bit is not one buffer between its ports"
+  }
+  set inst [$buffer getInst]
+  $inst swapMaster $buffer_master
+
+  set row_y [lindex $rows 0 0]
+  set row [lindex $rows 0 1]
+  foreach entry $rows {
+    if {[lindex $entry 0] <= $y - 0.135} {
+      lassign $entry row_y row
+    }
+  }
+  set site [microns [[$row getSite] getWidth]]
+  lassign [$row getOrigin] row_origin
+  set x [expr {[dict exists $next_x $row_y] ? [dict get $next_x $row_y] : $start_x}]
+  set x [expr {[microns $row_origin] + ceil(($x - [microns $row_origin]) / $site - 1e-6) * $site}]
+  set blocked 1
+  while {$blocked} {
+    set blocked 0
+    if {[dict exists $occupied [dbu $row_y]]} {
+      foreach span [dict get $occupied [dbu $row_y]] {
+        lassign $span x0 x1
+        if {$x < $x1 - 1e-6 && $x + $buffer_width > $x0 + 1e-6} {
+          set x [expr {[microns $row_origin] + ceil(($x1 - [microns $row_origin]) / $site - 1e-6) * $site}]
+          set blocked 1
+        }
+      }
+    }
+  }
+  dict set next_x $row_y [expr {$x + $buffer_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [dbu $x] [dbu $row_y]
+  $inst setPlacementStatus FIRM
+}
+global_connect
+source flow/cell_through_keep.tcl
+puts [format "cell through: %d bits on lanes %.3f um apart, pins at x %.3f and %.3f, buffers %s" \
+  $bits $spacing [expr {0.012 + 0.048 * $input_track}] [expr {0.012 + 0.048 * $output_track}] $through_buffer]
