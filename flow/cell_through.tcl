@@ -9,10 +9,11 @@ set top_settings [interp create -safe]
 set file [open flow/cbfc_top_settings.tcl]
 $top_settings eval [read $file]
 close $file
-set row_distance [expr {$height + [$top_settings eval {set row_channel_width}]}]
 set upper_strap_pitch [$top_settings eval {set upper_strap_pitch}]
 set upper_strap_width [$top_settings eval {set upper_strap_width}]
+set row_channel_width [$top_settings eval {set row_channel_width}]
 interp delete $top_settings
+set row_distance [expr {$height + $row_channel_width}]
 set half_pitch [expr {$row_distance / round($row_distance / ($upper_strap_pitch / 2))}]
 
 # free heights for the lanes: off the clock band, off the straps, which lie symmetric about the band in
@@ -45,28 +46,40 @@ foreach {y0 y1} $free {
   set free_length [expr {$free_length + $y1 - $y0}]
 }
 
-# the bits in order from south to north, spread evenly over the free heights
-set inputs [lsort -dictionary [lmap port [get_ports cell_through_in*] {get_full_name $port}]]
-set bits [llength $inputs]
-set spacing [expr {$free_length / $bits}]
-if {$spacing < 0.128} {
-  error "cell through: $bits lanes in $free_length um leave [format %.3f $spacing] um each"
+# each lane on one m6 track of the top in both rows, south R0 and north MX, with at least one free track to
+# the next lane: with pins that spanned several tracks the router put lanes side by side, and their coupling
+# took a span to 80 ps. the two rows' tracks lie 16 nm apart in the partition, and a pin covers both
+set track_pitch 0.064
+set track_offset 0.016
+set south_y $row_channel_width
+set north_top [expr {2 * $row_channel_width + 2 * $height}]
+set south_track [expr {fmod(fmod($track_offset - $south_y, $track_pitch) + $track_pitch, $track_pitch)}]
+set north_track [expr {fmod(fmod($north_top - $track_offset, $track_pitch) + $track_pitch, $track_pitch)}]
+if {abs($south_track - $north_track) > $track_pitch / 2} {
+  set north_track [expr {$north_track + ($north_track < $south_track ? $track_pitch : -$track_pitch)}]
 }
-set lanes {}
-set position [expr {$spacing / 2}]
+set lane_offset [expr {($south_track + $north_track) / 2}]
+set slots {}
 foreach {y0 y1} $free {
-  while {$position < $y1 - $y0 && [llength $lanes] < $bits} {
-    lappend lanes [expr {$y0 + $position}]
-    set position [expr {$position + $spacing}]
+  set first [expr {int(ceil(($y0 - $lane_offset) / $track_pitch))}]
+  for {set m $first} {$lane_offset + $m * $track_pitch <= $y1} {incr m 2} {
+    lappend slots [expr {$lane_offset + $m * $track_pitch}]
   }
-  set position [expr {$position - ($y1 - $y0)}]
-}
-if {[llength $lanes] != $bits} {
-  error "cell through: [llength $lanes] lanes for $bits bits"
 }
 
-# pins on m5 tracks in four columns each side of the strap nearest the middle, inputs west of it,
-# so that a pin covers several m6 tracks and its neighbours in the column stay apart
+# the bits in order from south to north, spread evenly over the free slots
+set inputs [lsort -dictionary [lmap port [get_ports cell_through_in*] {get_full_name $port}]]
+set bits [llength $inputs]
+if {[llength $slots] < $bits} {
+  error "cell through: [llength $slots] lane slots for $bits bits"
+}
+set lanes {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+  lappend lanes [lindex $slots [expr {int(($bit + 0.5) * [llength $slots] / $bits)}]]
+}
+set spacing [expr {$free_length / $bits}]
+
+# pins on m5 tracks in four columns each side of the strap nearest the middle, inputs west of it
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -86,7 +99,7 @@ foreach {x0 x1} $straps {
 }
 set input_track [expr {floor(($strap_x0 - 0.3 - 0.012) / 0.048)}]
 set output_track [expr {ceil(($strap_x1 + 0.3 - 0.012) / 0.048)}]
-set pin_height 0.384
+set pin_height 0.12
 set columns 4
 
 proc through_pin {name x y} {
