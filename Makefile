@@ -94,7 +94,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 # floorplan, power grid and scan swap; the cell bus repeaters of the partition, and the top's cell bus spans
 FLOORPLAN_EXTRA_$(PARTITION) := flow/cell_through.tcl flow/cell_through_keep.tcl flow/$(TOP)_settings.tcl
 PLACE_EXTRA_$(PARTITION) := flow/cell_through_keep.tcl
-PLACE_EXTRA_$(TOP) := flow/cell_bus.tcl
+PLACE_EXTRA_$(TOP) := flow/cell_bus.tcl flow/fixed_sites.tcl flow/macro_ties.tcl
 $(BUILD)/%/stamps/floorplan: $(BUILD)/%/synth.v $$(MACRO_LEFS_$$*) flow/floorplan_$$(subst cbfc_,,$$*).tcl \
     flow/power_grid_$$(subst cbfc_,,$$*).tcl flow/tracks.tcl flow/scan_swap.tcl $$(FLOORPLAN_EXTRA_$$*) $(LAYOUT_COMMON) $$(MACRO_LIBS_$$*_slow) FORCE
 	$(call write_stamp,$(call stage_env,$*) $(CI_FLOW))

@@ -612,10 +612,25 @@ region and in the column channel, so that no span is longer than one partition
 (137 um of M6, about 40 ps of wire against the 70 ps slew limit). Stage 1
 to stage 2 is then a single cycle with three spans.
 
-With the partition 192 um wide, each span is about 200 um. Even a double-width
-M6 wire of that length reaches about 65 ps of transition by hand, and the
-routed top misses the 70 ps limit on every span (run top-014). The bus needs
-its own floorplan, or repeater sites kept inside the partitions; this is open.
+With the partition 192 um wide, a span across a whole partition is about
+200 um, and no M6 wire that the kit allows reaches 70 ps over that length
+(single width 0.032 um, 81 to 128 ps by the width of its neighbours; the
+double-width rule is no legal M6 width). Each partition therefore repeats the
+bits that cross it. It has 385 lanes, ``cell_through_in`` to
+``cell_through_out``, each through one BUFx24 fixed at the middle of the
+partition, with both pins on M5 under the lane. The lanes lie 0.142 um apart on
+average, clear of the clock band and of the stacks from the M8 straps, and are
+the same in both rows, since the straps lie symmetric about the band. The
+south row carries bits 0 to 384 of the bus with its valid bit on top, the north
+row the rest, and its last lane a copy of the valid bit, so that no lane is
+left undriven.
+
+At the top each bit is launched by a BUFx24 in a strip 3.888 um wide between
+the top's SRAMs and the partitions, by which the region is widened, and taken
+on by a BUFx24 in the column channel. The valid bit gets one more at the edge
+of the east channel for its 13 loads. All these buffers are fixed in the row
+under their lane. A span is then 92 to 108 um, and single-width lanes at that
+length stay under 53 ps at SS (run top-029).
 
 The port routes between the north and south channels and the middle channel
 cross the partitions on M7. The south side needs 449 routes over two partitions

@@ -40,8 +40,9 @@ set place_density 0.6
 set wns_goal -56
 
 # cell bus
-set bus_registers {u_cell_stage1.g_slice*.data* u_cell_stage1.valid_out*}
-set bus_buffer BUFx12f_ASAP7_75t_L
+set bus_buffer BUFx24_ASAP7_75t_L
+# the region is widened by the strip of cell bus launch buffers east of its srams
+set launch_strip_width 3.888
 
 # clock tree
 set clock_wire_layer M6
@@ -49,23 +50,27 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
 set clock_max_slew 30
-set clock_root_path {58.0 106.92 156.0 106.92 254.0 106.92}
+set clock_root_path {61.888 106.92 159.888 106.92 257.888 106.92}
 # the taps' chains carry extra buffers where a tap's tree is shallower than the partitions' own. the row
 # counters' gates take two, since their trees end one buffer (about 20 ps) after the reference tap's. the west
 # region's gates branch off its chain early, since the trees behind them take 50 to 180 ps, the cell bus
-# slices' longest, whose registers lie at both ends of the die
+# slices' longest, whose registers lie at both ends of the die. each long branch starts with a buffer beside
+# the root, so that the root drives short stubs: driving the four 100 um branches itself, it left 78 to 95 ps
+# of transition at their far ends
 set clock_taps {
-  west {141.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
-    28.0 106.92}
-  west_cells {28.0 106.92 28.0 106.92 28.0 106.92}
-  west_rows {28.0 106.92 28.0 106.92}
-  west_flags {28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
-  east {355.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92 456.0 106.92}
-  south {254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4 254.0 5.4}
-  north {254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4 254.0 208.4}
-  middle {254.0 106.92}
+  west {257.888 106.92 144.888 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
+    28.0 106.92 28.0 106.92}
+  west_cells {28.0 106.92 28.0 106.92}
+  west_rows {28.0 106.92}
+  west_flags {28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
+  east {257.888 106.92 358.888 106.92 459.888 106.92 459.888 106.92 459.888 106.92}
+  south {257.888 106.92 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4
+    257.888 5.4}
+  north {257.888 106.92 257.888 208.4 257.888 208.4 257.888 208.4 257.888 208.4 257.888 208.4 257.888 208.4 257.888 208.4
+    257.888 208.4}
+  middle {257.888 106.92}
 }
-set clock_tap_branches {west_cells {west 1} west_rows {west 1} west_flags {west 1}}
+set clock_tap_branches {west_cells {west 2} west_rows {west 2} west_flags {west 2}}
 set clock_tap_sinks {
   west_cells u_cell_stage1.* ICG*
   west_flags *u_flag_gate* ICG*

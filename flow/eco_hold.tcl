@@ -41,7 +41,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
-# hold repair on the routed wires; cells stay where they are, setup is kept
+# transitions that the routed wires broke, then hold repair on the routed wires; cells stay where they are,
+# setup is kept. the margin covers sign-off's extraction, which read up to 13 ps more than this session
+repair_design -slew_margin 20
+
 # a small margin: sign-off's slack matched this session's within a few picoseconds, and every spare buffer
 # crowds the full rows that the router must reach again
 set eco_hold_margin 4
@@ -73,6 +76,9 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+
+# transitions at the new hold cells, some of which drive output ports
+repair_design -slew_margin 20
 
 # only new and resized cells may move while legalizing
 set locked {}

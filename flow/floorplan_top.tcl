@@ -14,7 +14,7 @@ set margin_x 0.864
 set margin_y 1.08
 set die_height [expr {2 * $partition_height + 3 * $row_channel_width}]
 set region_area [expr {($cell_area * $place_area_growth + $ram_area) / ($region_utilization / 100.0)}]
-set region_width [expr {ceil($region_area / ($die_height - 2 * $margin_y) / 0.432) * 0.432}]
+set region_width [expr {ceil($region_area / ($die_height - 2 * $margin_y) / 0.432) * 0.432 + $launch_strip_width}]
 set die_width [expr {$region_width + 2 * $partition_width + 2 * $column_channel_width}]
 puts [format "outline: cells %.1f um2, srams %.1f um2, region %.3f um wide, die %.3f x %.3f um (%.2f:1)" \
   $cell_area $ram_area $region_width $die_width $die_height [expr {$die_width / $die_height}]]
@@ -36,12 +36,13 @@ foreach inst $partitions {x y orientation} [list $west_x $south_y R0 $east_x $so
   place_block $inst $x $y $orientation
 }
 
-# srams in a column at the east side of the region, pins facing west to its logic
+# srams in a column at the east side of the region, pins facing west to its logic, with a strip for the
+# cell bus launch buffers between them and the partitions
 lassign $macro_halo halo_x halo_y
 set rams [find_blocks fakeram_256x64]
 set ram [$db findMaster fakeram_256x64]
 set ram_height [microns [$ram getHeight]]
-set ram_x [expr {floor(($region_width - 2 * $halo_x - [microns [$ram getWidth]]) / 0.054) * 0.054}]
+set ram_x [expr {floor(($region_width - 2 * $halo_x - $launch_strip_width - [microns [$ram getWidth]]) / 0.054) * 0.054}]
 set gap [expr {($die_height - 2 * $margin_y - [llength $rams] * $ram_height) / ([llength $rams] + 1)}]
 set y [expr {$margin_y + $gap}]
 foreach inst $rams {

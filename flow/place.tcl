@@ -12,6 +12,7 @@ source flow/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
 if {[info exists bus_buffer]} {
   source flow/cell_bus.tcl
+  source flow/macro_ties.tcl
 }
 
 if {[llength [get_ports -quiet cell_through_in*]]} {

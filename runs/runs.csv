@@ -56,3 +56,13 @@ top-eco-12,2026-12-21,cbfc_top,6_eco,61.3,0.0,3.6,not recorded (incremental),0,8
 top-028,2026-12-21,cbfc_top,5_final,85.4,0.0,-33.8,936 (global route congestion total),0,80017.8
 top-eco-13,2026-12-21,cbfc_top,6_eco,85.4,0.0,2.8,not recorded (incremental),0,80264.9
 top-eco-14,2026-12-21,cbfc_top,6_eco,85.4,0.0,3.3,not recorded (incremental),0,80286.2
+lg-016,2026-12-21,cbfc_link_group,5_final,46.2,0.0,-24.3,not recorded,0,9748.5
+lg-017,2026-12-21,cbfc_link_group,5_final,46.6,0.0,9.3,2 (global route congestion total),0,9833.1
+top-029,2026-12-21,cbfc_top,5_final,21.2,0.0,-9.5,not recorded,not recorded,80573.6
+top-030,2026-12-21,cbfc_top,2_place (stopped: no free site for a launch buffer beside the srams),not reached,not reached,not reached,not reached,not reached,not reached
+top-031,2026-12-21,cbfc_top,5_final,12.1,0.0,-2.5,819 (global route congestion total),not recorded,80656.2
+top-032,2026-12-21,cbfc_top,5_final,71.5,0.0,-99.8,not recorded,not recorded,80585.1
+top-033,2026-12-21,cbfc_top,5_final,85.8,0.0,-1.4,5 (global route congestion total),0,80670.0
+top-eco-15,2026-12-21,cbfc_top,6_eco,85.4,0.0,3.5,not recorded (incremental),not recorded,80804.4
+top-034,2026-12-21,cbfc_top,5_final,99.4,0.0,-21.4,1 (global route congestion total),0,80460.2
+top-eco-16,2026-12-21,cbfc_top,6_eco,96.9,0.0,3.1,not recorded (incremental),0,80879.2
