@@ -48,7 +48,7 @@ repair_design -slew_margin 20
 # a small margin: sign-off's slack matched this session's within a few picoseconds, and every spare buffer
 # crowds the full rows that the router must reach again
 set eco_hold_margin 4
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 40 -skip_cell_moves -skip_placing_again -verbose
 
 # endpoints that the repair left within 4 ps get a buffer in front of the pin each round, where setup allows
 # it; sign-off read up to 2.6 ps less hold than this session after extraction, and an sram data pin or an input
@@ -56,29 +56,79 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing
 # hold path starts at an input port keeps 16 ps: there sign-off's own extraction and reference register read
 # 10.4 ps less than this session (cell_in[623] into the cell bus first stage, -7.6 ps against +2.8 ps at FF)
 set eco_input_margin 16
-for {set round 1} {$round <= 8} {incr round} {
-  set count 0
-  foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max [expr {max($eco_hold_margin, $eco_input_margin)}]] {
-    set start [get_full_name [get_property $end startpoint]]
-    set margin [expr {[string first / $start] < 0 ? $eco_input_margin : $eco_hold_margin}]
-    if {[$end slack] * 1e12 >= $margin} {
-      continue
+# the shift pass keeps the common margin at inputs: there the functional pass's floor is already in place, and
+# three more cells on each cell bus input cost 20 ps of setup in the functional mode at sign-off
+if {[string match *_shift.sdc $::env(SDC_FILE)]} {
+  set eco_input_margin $eco_hold_margin
+}
+proc hold_leftovers {} {
+  for {set round 1} {$round <= 8} {incr round} {
+    set count 0
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max [expr {max($::eco_hold_margin, $::eco_input_margin)}]] {
+      set start [get_full_name [get_property $end startpoint]]
+      set margin [expr {[string first / $start] < 0 ? $::eco_input_margin : $::eco_hold_margin}]
+      if {[$end slack] * 1e12 >= $margin} {
+        continue
+      }
+      set pin [get_full_name [$end pin]]
+      if {[get_property [get_pins $pin] slack_max] > 50} {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name hold_eco \
+          -net_name hold_eco_net
+        incr count
+      }
     }
-    set pin [get_full_name [$end pin]]
-    if {[get_property [get_pins $pin] slack_max] > 50} {
-      insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name hold_eco -net_name hold_eco_net
-      incr count
+    puts "hold buffers at leftover endpoints, round $round: $count"
+    if {!$count} {
+      break
     }
-  }
-  puts "hold buffers at leftover endpoints, round $round: $count"
-  if {!$count} {
-    break
   }
 }
+hold_leftovers
 
-# transitions at the new hold cells, some of which drive output ports
-repair_design -slew_margin 20
+# buffers and inverters whose loads see over 56 ps are sized up two steps, which adds no cell and moves none
+# far; the hold cells then get another round. a second repair_design here strung buffers behind the hold
+# cells of the cell bus inputs and cost 18 ps of setup at sign-off
+set drive_steps {
+  BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+  INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+}
+set upsized 0
+set unread 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV)(x\w+?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind size flavor] ||
+      [string match clk* [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set steps [dict get $drive_steps $kind]
+  set index [lsearch -exact $steps $size]
+  if {$index < 0 || $index == [llength $steps] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        if {[catch {get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max} slew]} {
+          incr unread
+          continue
+        }
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  if {$worst > 56.0} {
+    set target [lindex $steps [expr {min($index + 2, [llength $steps] - 1)}]]
+    $inst swapMaster [[ord::get_db] findMaster ${kind}${target}_$flavor]
+    incr upsized
+  }
+}
+puts "eco drivers sized up: $upsized, loads not read: $unread"
+hold_leftovers
 
 # only new and resized cells may move while legalizing
 set locked {}

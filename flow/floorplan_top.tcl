@@ -144,11 +144,56 @@ foreach {chain height} $scan_port_heights {
   place_pin -pin_name "scan_out\[$chain\]" -layer M4 -location [list 0 [expr {$y + 0.48}]] -force_to_die_boundary
   lappend excluded left:[expr {$y - 0.5}]-[expr {$y + 1}]
 }
+# each cell bus port at the height of its bit's lane through the partitions, found by tracing the netlist
+# through at most three cells, so that its register and buffers line up with the lane
+proc lane_height {start forward} {
+  set frontier [list $start]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          if {[string match cell_through_* [[$iterm getMTerm] getName]] &&
+              ($forward ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+            set box [$iterm getBBox]
+            return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+          continue
+        }
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" &&
+              [[$other getNet] getSigType] eq "SIGNAL" && [[$other getMTerm] getName] ne "CLK"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+set bus_pins 0
+foreach {pattern edge_x forward} [list cell_in* 0 1 cell_out* $die_width 0] {
+  foreach port [lsearch -all -inline -glob $ports $pattern] {
+    set y [lane_height [[$block findBTerm $port] getNet] $forward]
+    if {$y eq ""} {
+      error "cell bus: no lane found for $port"
+    }
+    place_pin -pin_name $port -layer M4 -location [list $edge_x [expr {round(($y - 0.012) / 0.048) * 0.048 + 0.012}]] \
+      -force_to_die_boundary
+    incr bus_pins
+  }
+}
+puts "cell bus: $bus_pins ports at the heights of their lanes"
+
 foreach {edge patterns} {
   bottom {s_credit_in* s_release_in* s_credit_out* s_ready}
   top {n_request* n_grant* n_ready}
-  right {cell_out*}
-  left {axi_* cell_in* core_rst_n aclk_phase scan_*}
+  left {axi_* core_rst_n aclk_phase scan_*}
 } {
   set names {}
   foreach pattern $patterns {

@@ -66,3 +66,15 @@ top-033,2026-12-21,cbfc_top,5_final,85.8,0.0,-1.4,5 (global route congestion tot
 top-eco-15,2026-12-21,cbfc_top,6_eco,85.4,0.0,3.5,not recorded (incremental),not recorded,80804.4
 top-034,2026-12-21,cbfc_top,5_final,99.4,0.0,-21.4,1 (global route congestion total),0,80460.2
 top-eco-16,2026-12-21,cbfc_top,6_eco,96.9,0.0,3.1,not recorded (incremental),0,80879.2
+lg-018,2026-12-21,cbfc_link_group,5_final,47.4,0.0,9.7,3 (global route congestion total),0,9873.5
+top-035,2026-12-21,cbfc_top,5_final,51.9,0.0,-22.8,not recorded,0,80313.0
+top-eco-17,2026-12-21,cbfc_top,6_eco,46.9,0.0,-1.4,not recorded (incremental),not recorded,80693.3
+top-eco-18,2026-12-21,cbfc_top,6_eco,47.7,0.0,2.6,not recorded (incremental),not recorded,80665.4
+top-036,2026-12-21,cbfc_top,5_final,70.0,0.0,-6.5,not recorded,not recorded,80349.6
+top-eco-19,2026-12-21,cbfc_top,6_eco,42.8,0.0,2.2,not recorded (incremental),not recorded,80765.9
+top-eco-20,2026-12-21,cbfc_top,6_eco (stopped: scan flops sized up raised the clock slew to 47.6 ps),42.7,0.0,2.5,not reached,not reached,80543.8
+top-eco-21,2026-12-21,cbfc_top,6_eco,42.8,0.0,2.2,not recorded (incremental),not recorded,not recorded
+top-eco-22,2026-12-21,cbfc_top,6_eco,42.8,0.0,2.2,not recorded (incremental),not recorded,80705.5
+top-037,2026-12-21,cbfc_top,5_final,54.5,0.0,-8.7,7 (global route congestion total),0,80286.7
+top-eco-23,2026-12-21,cbfc_top,6_eco,52.9,0.0,3.1,not recorded (incremental),0,80506.3
+top-eco-24,2026-12-21,cbfc_top,6_eco (stopped and taken back: 574 repeaters left 313 transition misses),52.7,0.0,3.1,not reached,not reached,80650.7

@@ -3,18 +3,18 @@ cbfc_link_group,bench_gcells_data_per_s,3.5554
 cbfc_link_group,bench_gcells_per_s,3.6004
 cbfc_link_group,bench_latency_resync_cycles,7
 cbfc_link_group,bench_latency_return_cycles,6
-cbfc_link_group,cell_area_um2,8671.08
+cbfc_link_group,cell_area_um2,8887.33
 cbfc_link_group,core_area_um2,16871.7
 cbfc_link_group,die_area_um2,17440
 cbfc_link_group,excepted_endpoints,0
 cbfc_link_group,exceptions,2
-cbfc_link_group,hold_slack_ns,0.010909
+cbfc_link_group,hold_slack_ns,0.009275
 cbfc_link_group,period_ns,1.111
-cbfc_link_group,power_mw,38.9451
-cbfc_link_group,setup_slack_ns,0.034097
-cbfc_link_group,synth_cells,40371
-cbfc_link_group,timed_endpoints,34060
-cbfc_link_group,wire_length_um,389933
+cbfc_link_group,power_mw,40.0254
+cbfc_link_group,setup_slack_ns,0.086889
+cbfc_link_group,synth_cells,40687
+cbfc_link_group,timed_endpoints,34830
+cbfc_link_group,wire_length_um,388393
 cbfc_top,bench_gcells_data_per_s,3.5554
 cbfc_top,bench_gcells_per_s,3.6004
 cbfc_top,bench_latency_resync_cycles,7
