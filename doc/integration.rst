@@ -41,8 +41,12 @@ The top's AXI4-Lite port, resets, ``aclk_phase``, scan pins and
 ``cell_in`` are on the west edge, ``cell_out`` on the east edge, the link
 layer's fields and releases on the south edge and the scheduler's requests
 and grants on the north edge. Every functional input and output is registered
-beside its pin. The partition's pins are all on one edge, which faces the
-middle channel in every copy (the south row is placed R0, the north row MX).
+beside its pin. Each ``cell_in`` and ``cell_out`` pin sits at the height of
+its bit's lane across the partitions. The partition's pins are all on one
+edge, which faces the middle channel in every copy (the south row is placed
+R0, the north row MX), except its 770 cell bus lane pins. These lie on M5 in
+eight columns at the middle of the partition, each under one M6 track of the
+top, and the top's lanes must reach them on that track.
 
 Clocks and modes
 ----------------

@@ -20,11 +20,14 @@ for block in re.split(r"\n\s*- ", section)[1:]:
     edges = {"west": x, "east": width - x, "south": y, "north": height - y}
     edge = min(edges, key=edges.get)
     along = y if edge in ("west", "east") else x
+    # pins away from every edge, such as the partition's cell bus lanes, are listed by height
+    if edges[edge] > 0.3 * units:
+        edge, along = "inside", y
     pins.append((edge, along, name, layer.group(1)))
 if not pins:
     sys.exit("FAIL: no pins")
 print("edge,order,pin,layer,position_um")
-for edge in ("north", "east", "south", "west"):
+for edge in ("north", "east", "south", "west", "inside"):
     ordered = sorted(p for p in pins if p[0] == edge)
     for index, (_, along, name, layer) in enumerate(ordered):
         print(f"{edge},{index},{name},{layer},{along / units:.3f}")
