@@ -595,9 +595,9 @@ the statistics, sequence checks and timers, and the first cell-bus stage, about
 port registers in the north channel, the distribution registers in the middle
 channel and the second cell-bus stage in the east channel.
 
-As built, the die is 464.40 x 213.84 um (2.17:1). The row channels are
+As built, the die is 469.584 x 213.840 um (2.20:1). The row channels are
 10.8 um and the column and east channels 11.664 um, and the top region is
-56.6 um wide.
+61.776 um wide, 3.888 um of it the strip of cell bus launch buffers.
 
 Cell bus
 --------
@@ -618,19 +618,22 @@ With the partition 192 um wide, a span across a whole partition is about
 double-width rule is no legal M6 width). Each partition therefore repeats the
 bits that cross it. It has 385 lanes, ``cell_through_in`` to
 ``cell_through_out``, each through one BUFx24 fixed at the middle of the
-partition, with both pins on M5 under the lane. The lanes lie 0.142 um apart on
-average, clear of the clock band and of the stacks from the M8 straps, and are
-the same in both rows, since the straps lie symmetric about the band. The
-south row carries bits 0 to 384 of the bus with its valid bit on top, the north
-row the rest, and its last lane a copy of the valid bit, so that no lane is
-left undriven.
+partition, with both pins on M5 under the lane. A lane lies on one M6 track
+of the top in both rows (the rows' tracks lie 16 nm apart in the partition,
+and a pin 0.12 um tall covers both), with at least one free track to the
+next lane, clear of the clock band and of the stacks from the M8 straps,
+which lie symmetric about the band. The south row carries bits 0 to 384 of
+the bus with its valid bit on top, the north row the rest, and its last lane
+a copy of the valid bit, so that no lane is left undriven.
 
 At the top each bit is launched by a BUFx24 in a strip 3.888 um wide between
 the top's SRAMs and the partitions, by which the region is widened, and taken
 on by a BUFx24 in the column channel. The valid bit gets one more at the edge
 of the east channel for its 13 loads. All these buffers are fixed in the row
-under their lane. A span is then 92 to 108 um, and single-width lanes at that
-length stay under 53 ps at SS (run top-029).
+under their lane, and each ``cell_in`` and ``cell_out`` pin sits at its
+lane's height. A span is then 97 to 103 um. The flow reads at most 45.0 ps on
+the bus, and sign-off finds no bus load over 70 ps (runs top-037 and
+top-eco-23, runs/022).
 
 The port routes between the north and south channels and the middle channel
 cross the partitions on M7. The south side needs 449 routes over two partitions

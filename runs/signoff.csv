@@ -19,15 +19,15 @@ cbfc_top,bench_gcells_data_per_s,3.5554
 cbfc_top,bench_gcells_per_s,3.6004
 cbfc_top,bench_latency_resync_cycles,7
 cbfc_top,bench_latency_return_cycles,6
-cbfc_top,cell_area_um2,7550.84
-cbfc_top,core_area_um2,98029.9
-cbfc_top,die_area_um2,99399.7
+cbfc_top,cell_area_um2,7734.5
+cbfc_top,core_area_um2,99035.8
+cbfc_top,die_area_um2,100416
 cbfc_top,excepted_endpoints,40
 cbfc_top,exceptions,4
-cbfc_top,hold_slack_ns,0.000629
+cbfc_top,hold_slack_ns,0.003223
 cbfc_top,period_ns,1.111
-cbfc_top,power_mw,197.523
-cbfc_top,setup_slack_ns,0.105198
-cbfc_top,synth_cells,19455
+cbfc_top,power_mw,196.908
+cbfc_top,setup_slack_ns,0.065443
+cbfc_top,synth_cells,21006
 cbfc_top,timed_endpoints,36502
-cbfc_top,wire_length_um,837127
+cbfc_top,wire_length_um,736196
