@@ -15,6 +15,11 @@ else
 RUN_STAGE = $(ROUTER_TOOL) -no_splash -threads $(NUM_THREADS) -exit
 endif
 
+# extraction of a written layout by OpenROAD's extractor on its DEF, as sign-off extracts it; laypnr's own
+# extraction in the routing session cuts long wires at every routing cell and spreads their capacitance, and
+# read up to 27 ps less transition than sign-off at the far end of long nets
+export EXTRACT_STAGE = openroad -no_splash -threads $(NUM_THREADS) -exit
+
 # clock trunk nets held to their layers by the router's own per-net range
 export NET_LAYERS_HOOK := tools/net_layers.tcl
 
