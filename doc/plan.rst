@@ -573,9 +573,12 @@ the estimate fills 56.7% of it. The target of 54% is met either with W = 13
 synthesis decides between them, and the outline and die are then recomputed.
 
 As built, the partition holds 40,375 cells, and its outline at 54% is
-192.24 x 90.72 um (336 rows, 2.12:1), with the outline area set to 1.24 times
-the synthesized cell area plus the macros. After the clock tree and repair the
-routed partition fills 57.5%.
+192.24 x 90.72 um (2.12:1), with the outline area set to 1.24 times the
+synthesized cell area plus the macros. The core lies 1.08 um inside the
+outline at top and bottom, so it holds 328 rows. Utilization here and in the
+run records is always the definition above, as the flow's stage report gives
+it: the partition signed off in s08 (layout lg-018) fills 55.1% after
+placement and 58.5% routed.
 
 The partition's signals route on M1 to M5. M6 carries its clock band and is
 otherwise left free for the cell bus, and the partition's abstract blocks only
@@ -602,12 +605,14 @@ As built, the die is 469.584 x 213.840 um (2.20:1). The row channels are
 Cell bus
 --------
 
-A 12 um channel offers 250 tracks on M4 (48 nm pitch) and 187 on M6 (64 nm
-pitch), 437 east-west tracks against the 769 bits of the bus, before clock,
-pins and power. The bus therefore crosses the partitions on M6. A partition row
-offers 1,063 M6 tracks. With the bus split over the two rows (about 385 bits
-each), a 10 um clock band (156 tracks) and the power via stacks still leave
-about half of the row's M6 free. The bus is repeated at the east edge of the top
+A channel of 10.8 um offers 225 tracks on M4 (48 nm pitch) and 168 on M6
+(64 nm pitch), 393 east-west tracks against the 769 bits of the bus, before
+clock, pins and power. The bus therefore crosses the partitions on M6. A
+partition row, 90.72 um tall, offers 1,417 M6 tracks. The bus is split over
+the two rows, 385 lanes each, and a lane with its free neighbour takes two
+tracks, so the lanes take 770 tracks of a row. The partition's clock band
+(4.32 um, 67 tracks) takes another 67, which leaves 580 tracks, or 41% of the
+row's M6, for the power via stacks and the partition's own use. The bus is repeated at the east edge of the top
 region and in the column channel, so that no span is longer than one partition
 (137 um of M6, about 40 ps of wire against the 70 ps slew limit). Stage 1
 to stage 2 is then a single cycle with three spans.
@@ -622,9 +627,10 @@ partition, with both pins on M5 under the lane. A lane lies on one M6 track
 of the top in both rows (the rows' tracks lie 16 nm apart in the partition,
 and a pin 0.12 um tall covers both), with at least one free track to the
 next lane, clear of the clock band and of the stacks from the M8 straps,
-which lie symmetric about the band. The south row carries bits 0 to 384 of
-the bus with its valid bit on top, the north row the rest, and its last lane
-a copy of the valid bit, so that no lane is left undriven.
+which lie symmetric about the band. The lanes are numbered 0 to 769. The
+south row carries data bits 0 to 384, and the north row data bits 385 to 767,
+the valid bit as lane 768 and a copy of the valid bit as lane 769, so that no
+lane is left undriven.
 
 At the top each bit is launched by a BUFx24 in a strip 3.888 um wide between
 the top's SRAMs and the partitions, by which the region is widened, and taken
@@ -636,8 +642,9 @@ the bus, and sign-off finds no bus load over 70 ps (runs top-037 and
 top-eco-23, runs/022).
 
 The port routes between the north and south channels and the middle channel
-cross the partitions on M7. The south side needs 449 routes over two partitions
-(4,280 M7 tracks), and the north side 161.
+cross the partitions on M7. The south side needs 449 routes over two
+partitions, 192.24 um wide each (6,007 M7 tracks at 64 nm), and the north side
+161.
 
 Clocking
 ========

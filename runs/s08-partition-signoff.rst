@@ -1,7 +1,7 @@
 Partition sign-off, eighth whole run
 ====================================
 
-The eighth whole sign-off of ``cbfc_link_group`` ran on lg-017 with the cell
+The eighth whole sign-off of ``cbfc_link_group`` ran on lg-018 with the cell
 bus lanes of runs/022: 385 through paths, each one BUFx24 at the middle of the
 partition, with pins 0.12 um tall on the top's M6 tracks. It ran from commit
 3177cb3 at four jobs, took 3,128 s and was recorded with ``--record``.
