@@ -130,7 +130,7 @@ $(BUILD)/%/4_route.odb: $(BUILD)/%/stamps/route
 	grep "^global_route:\|^route:" $(@D)/logs/4_route.log
 
 # fill, extraction and the final netlist
-$(BUILD)/%/stamps/final: $(BUILD)/%/4_route.odb flow/final.tcl flow/report_stage.tcl $(LAYOUT_COMMON) $(TIMING_LIBS) FORCE
+$(BUILD)/%/stamps/final: $(BUILD)/%/4_route.odb flow/final.tcl flow/extract.tcl flow/report_stage.tcl $(LAYOUT_COMMON) $(TIMING_LIBS) FORCE
 	$(call write_stamp,$(call corner_env,$*))
 
 $(BUILD)/%/5_final.odb: $(BUILD)/%/stamps/final
@@ -147,18 +147,21 @@ eco-%: $(BUILD)/%/6_eco.odb $(BUILD)/%/6_eco.gds ;
 eco_inputs = $(BUILD)/$(1)/5_final.odb $(BUILD)/$(1)/5_final.spef $(MACRO_LIBS_$(1)_slow) $(MACRO_LIBS_$(1)_fast) \
              $(MACRO_LEFS_$(1)) $(MACRO_GDS_$(1))
 
-$(BUILD)/%/stamps/eco: flow/eco_hold.tcl flow/report_stage.tcl constraints/$$*_shift.sdc $(LAYOUT_COMMON) FORCE
+$(BUILD)/%/stamps/eco: flow/eco_hold.tcl flow/eco_slew.tcl flow/extract.tcl flow/report_stage.tcl constraints/$$*_shift.sdc $(LAYOUT_COMMON) FORCE
 	$(call write_stamp,$(call corner_env,$*) $(shell sha256sum $(call eco_inputs,$*)))
 
-# two passes: the functional constraints, then the shift mode's, which hold scan_en high and time every port
-# against core_clk
+# two hold passes: the functional constraints, then the shift mode's, which hold scan_en high and time every
+# port against core_clk; then drivers of slow loads on the routed layout
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/stamps/eco
 	$(call corner_env,$*) ECO_SOURCE=5_final ECO_RESULT=6_eco_func $(RUN_STAGE) flow/eco_hold.tcl \
 	  > $(@D)/logs/6_eco_func.log 2>&1 || (tail -20 $(@D)/logs/6_eco_func.log; false)
 	grep "^eco_hold:" $(@D)/logs/6_eco_func.log
-	$(call corner_env,$*) SDC_FILE=constraints/$*_shift.sdc ECO_SOURCE=6_eco_func ECO_RESULT=6_eco $(RUN_STAGE) \
-	  flow/eco_hold.tcl > $(@D)/logs/6_eco.log 2>&1 || (tail -20 $(@D)/logs/6_eco.log; false)
-	grep "^eco_hold:" $(@D)/logs/6_eco.log
+	$(call corner_env,$*) SDC_FILE=constraints/$*_shift.sdc ECO_SOURCE=6_eco_func ECO_RESULT=6_eco_shift $(RUN_STAGE) \
+	  flow/eco_hold.tcl > $(@D)/logs/6_eco_shift.log 2>&1 || (tail -20 $(@D)/logs/6_eco_shift.log; false)
+	grep "^eco_hold:" $(@D)/logs/6_eco_shift.log
+	$(call corner_env,$*) ECO_SOURCE=6_eco_shift ECO_RESULT=6_eco $(RUN_STAGE) flow/eco_slew.tcl \
+	  > $(@D)/logs/6_eco.log 2>&1 || (tail -20 $(@D)/logs/6_eco.log; false)
+	grep "^eco slew:\|^eco_slew:" $(@D)/logs/6_eco.log
 
 $(BUILD)/%/6_eco.def $(BUILD)/%/6_eco.v $(BUILD)/%/6_eco.spef: $(BUILD)/%/6_eco.odb ;
 

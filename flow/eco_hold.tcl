@@ -42,8 +42,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -start_incremental
 
 # transitions that the routed wires broke, then hold repair on the routed wires; cells stay where they are,
-# setup is kept. the margin covers sign-off's extraction, which read up to 13 ps more than this session
-repair_design -slew_margin 20
+# setup is kept. the parasitics are sign-off's own, so a small margin serves: at 20 ps the repair buffered
+# over a thousand nets, and the rows about the top region's clock band could not place them near their
+# drivers (168 misses after the round against 62 before, top-eco-25)
+repair_design -slew_margin 5
 
 # a small margin: sign-off's slack matched this session's within a few picoseconds, and every spare buffer
 # crowds the full rows that the router must reach again
@@ -61,13 +63,18 @@ set eco_input_margin 16
 if {[string match *_shift.sdc $::env(SDC_FILE)]} {
   set eco_input_margin $eco_hold_margin
 }
+# sram pins keep 10 ps: the worst hold at sign-off, 3.2 ps at FF, was an sram write data pin (s-top-06)
+set eco_macro_margin 10
 proc hold_leftovers {} {
   for {set round 1} {$round <= 8} {incr round} {
     set count 0
     foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-        -slack_max [expr {max($::eco_hold_margin, $::eco_input_margin)}]] {
+        -slack_max [expr {max($::eco_hold_margin, $::eco_input_margin, $::eco_macro_margin)}]] {
       set start [get_full_name [get_property $end startpoint]]
       set margin [expr {[string first / $start] < 0 ? $::eco_input_margin : $::eco_hold_margin}]
+      if {[dict exists $::tree_macro_pins [[[[sta::sta_to_db_pin [$end pin]] getInst] getMaster] getName]]} {
+        set margin [expr {max($margin, $::eco_macro_margin)}]
+      }
       if {[$end slack] * 1e12 >= $margin} {
         continue
       }
@@ -179,8 +186,10 @@ write_db $results/$::env(ECO_RESULT).odb
 write_def $results/$::env(ECO_RESULT).def
 write_verilog -remove_cells [concat $filler_cells TAPCELL*] $results/$::env(ECO_RESULT).v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/$::env(ECO_RESULT).spef
+# parasitics as sign-off reads them: the written DEF, extracted in a session of its own
+set ::env(EXTRACT_DEF) $results/$::env(ECO_RESULT).def
+set ::env(EXTRACT_SPEF) $results/$::env(ECO_RESULT).spef
+exec {*}$::env(EXTRACT_STAGE) flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners {
   read_spef -corner $corner $results/$::env(ECO_RESULT).spef
 }

@@ -13,7 +13,9 @@ write_db $results/5_final.odb
 write_def $results/5_final.def
 write_verilog -remove_cells [concat $filler_cells TAPCELL*] $results/5_final.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_final.spef
+# parasitics as sign-off reads them: the written DEF, extracted in a session of its own
+set ::env(EXTRACT_DEF) $results/5_final.def
+set ::env(EXTRACT_SPEF) $results/5_final.spef
+exec {*}$::env(EXTRACT_STAGE) flow/extract.tcl >@ stdout 2>@ stderr
 read_spef $results/5_final.spef
 source flow/report_stage.tcl
