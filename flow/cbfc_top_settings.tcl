@@ -51,8 +51,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
 set clock_max_slew 30
 set clock_root_path {61.888 106.92 159.888 106.92 257.888 106.92}
-# the taps' chains carry extra buffers where a tap's tree is shallower than the partitions' own. the row
-# counters' gates take two, since their trees end one buffer (about 20 ps) after the reference tap's. the west
+# the taps' chains carry extra buffers where a tap's tree is shallower than the reference's. the row
+# counters' gates take one: with two, their registers were the top's latest, 599 ps in flat timing on
+# sign-off's parasitics (top-eco-25), against the 595 ps limit on insertion. the west
 # region's gates branch off its chain early, since the trees behind them take 50 to 180 ps, the cell bus
 # slices' longest, whose registers lie at both ends of the die. each long branch starts with a buffer beside
 # the root, so that the root drives short stubs: driving the four 100 um branches itself, it left 78 to 95 ps
@@ -61,7 +62,7 @@ set clock_taps {
   west {257.888 106.92 144.888 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
     28.0 106.92 28.0 106.92}
   west_cells {28.0 106.92 28.0 106.92 28.0 106.92}
-  west_rows {28.0 106.92 28.0 106.92}
+  west_rows {28.0 106.92}
   west_flags {28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92}
   east {257.888 106.92 358.888 106.92 459.888 106.92 459.888 106.92 459.888 106.92}
   south {257.888 106.92 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4 257.888 5.4
@@ -83,6 +84,11 @@ set clock_balance_reference middle
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 30
 set clock_balance_rounds 5
+# the partitions' registers are aimed 25 ps ahead of the top's mean: flat timing derates the partition's own
+# tree, which its view leaves out (5% of about 205 ps), and this session reads the top's tree about 15 ps
+# later against the partitions' than sign-off's timer does (top-eco-25: partitions 541 to 614 ps, top 523 to
+# 599 ps, aimed at the mean)
+set clock_partition_lead 25
 set tree_macro_pins {fakeram_256x64 {clk}}
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 # the srams hang one level above their nearest leaf, and the balance delays them to the reference: at leaf

@@ -323,12 +323,46 @@ if {[info exists clock_balance_reference]} {
   dict for {tap net} $tap_nets {
     dict set tap_names [$net getName] $tap
   }
+  # a partition's clock pin is balanced as the registers behind it: the pin's arrival plus the mean of the
+  # shortest and longest insertion that its slow view gives
+  proc view_insertion {master_name} {
+    foreach lib $::env(SLOW_MACRO_LIB_FILES) {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      if {![regexp [string map [list @CELL@ $master_name] {cell \("?@CELL@"?\)}] $text]} {
+        continue
+      }
+      set delays {}
+      foreach kind {min max} {
+        set pattern [string map [list @KIND@ $kind] {timing_type : @KIND@_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
+        if {![regexp $pattern $text -> delay]} {
+          error "no $kind clock tree path in the view of $master_name"
+        }
+        lappend delays $delay
+      }
+      puts "clock balance: $master_name inserts [join $delays { to }] ps behind its clock pin"
+      return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+    }
+    error "no slow view of $master_name"
+  }
+
   set reference_pins {}
   set groups {}
+  set partitions {}
+  set insertions {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set master [[$iterm getInst] getMaster]
-    if {[string match ICG* [$master getName]] || ([$master isBlock] && ![dict exists $tree_macro_pins [$master getName]])} {
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock] && ![dict exists $tree_macro_pins [$master getName]]} {
+      if {![dict exists $insertions [$master getName]]} {
+        dict set insertions [$master getName] [view_insertion [$master getName]]
+      }
+      dict lappend partitions [list net [$iterm getNet]] $pin
+      dict set partition_insertion [list net [$iterm getNet]] [dict get $insertions [$master getName]]
       continue
     }
     lassign [clock_group $iterm $tap_names] tap gate
@@ -413,6 +447,37 @@ if {[info exists clock_balance_reference]} {
     }
     puts [format "clock balance, round %d: target %.1f ps, %d of %d groups delayed by %d buffers" $round $target \
       $delayed [dict size $groups] $inserted]
+    if {!$delayed} {
+      break
+    }
+  }
+
+  # then the partitions' pins are delayed until their registers' mean comes within half a step of the top's
+  # mean less the lead
+  set top_pins [concat $reference_pins {*}[dict values $groups]]
+  foreach key [dict keys $partitions] {
+    set pins [dict get $partitions $key]
+    set loads [lmap iterm [[lindex $key 1] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set driver [net_driver [lindex $loads 0]]
+    if {[llength $loads] == [llength $pins]} {
+      dict set heads $key [$driver findITerm A]
+    } else {
+      dict set heads $key [list $pins [[$driver getMaster] getName] $driver]
+    }
+  }
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival $top_pins]
+    set delayed 0
+    dict for {key pins} $partitions {
+      set arrival [expr {[mean_arrival $pins] + [dict get $partition_insertion $key]}]
+      puts [format "clock balance, partitions, round %d: %s %.1f ps against the top's mean %.1f ps less %.1f ps" \
+        $round [[lindex $key 1] getName] $arrival $target $clock_partition_lead]
+      if {$target - $clock_partition_lead - $arrival > $clock_balance_step / 2.0} {
+        dict set heads $key [delay_head [dict get $heads $key]]
+        incr delayed
+      }
+    }
     if {!$delayed} {
       break
     }
