@@ -51,7 +51,8 @@
       "+test=stats",
       "+test=cellbus",
       "+test=latency",
-      "+test=pairs"
+      "+test=pairs",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/plan.rst",
