@@ -225,7 +225,7 @@ Specification*, section Timing.
      - 1
      - core_clk
      - 555 ps
-     - synchronous reset from the top's reset tree
+     - synchronous reset from the top's reset tree, low for at least 8 cycles
    * - ``credit_in``
      - in
      - 48
@@ -713,7 +713,18 @@ The reset clears all credit state (counters, limits, eligibility, request
 tables, pending counts, picker state, resync timers and sequence checks) and
 the configuration, which takes its reset values. When it ends, each partition
 clears its four banks (64 cycles) and the top clears its four SRAMs (256
-cycles), all at once. The ready outputs rise when all clears have finished.
+cycles), all at once. The ready outputs rise when all clears have finished,
+at the 259th rising edge of ``core_clk`` after the first edge that samples
+``core_rst_n`` high.
+
+``core_rst_n`` has no minimum width. A pulse of one cycle resets the block as
+fully as a long reset and gives the same ready time. The partitions need their
+reset for at least 8 cycles, because a shorter one ends at the partition pin
+before it has reached the partition's units, and a grant picked in between
+would leave during the bank clear. The top therefore holds the reset of the
+partitions and of their group logic until 8 cycles after a reset began. A
+reset of 8 cycles or more reaches them unchanged. The cell bus and the rest of
+the top follow ``core_rst_n`` without this hold.
 
 A cell at ``cell_in`` while the reset is in effect is dropped. The cell bus
 passes cells again from the cycle after the reset ends, without waiting for the
