@@ -233,3 +233,4 @@ doc-images: image-$(PARTITION) image-$(TOP)
 $(BUILD)/%/5_final.png: $(BUILD)/%/5_final.def flow/save_image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)
+include handoff.mk

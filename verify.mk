@@ -43,10 +43,6 @@ flat-timing: $(call final_stage,$(TOP)).v $(BUILD)/$(PARTITION)/5_final.v
 slvt-share: $(call final_stage,$(TOP)).def $(BUILD)/$(PARTITION)/5_final.def
 	python3 scripts/slvt_share.py $(call final_stage,$(TOP)).def $(BUILD)/$(PARTITION)/5_final.def:4
 
-$(foreach level,$(CHECK_LEVELS),$(eval clock-trunk-$(level): $(call final_stage,$(level)).def))
-clock-trunk-%:
-	python3 scripts/clock_trunk.py $(call final_stage,$*).def --level $* | tee $(BUILD)/$*/clock_trunk.rpt
-
 # across the hierarchy the netlists are linked without a layout, which only the timer alone can do
 clock-tree-flat:
 	CLOCK_TREE_LEVEL=flat $(TOP_FINAL_ENV) sta -no_splash -threads 1 -exit scripts/clock_tree.tcl
@@ -63,7 +59,9 @@ checks: xcheck $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) clock-trunk-$
   clock-tree-flat flat-timing slvt-share
 
 # whole sign-off, one level at a time, partition first
+# the pin orders and trunk reports are built first, for the comparison with their committed copies
 signoff-%: all
+	$(MAKE) handoff-reports
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 signoff:
@@ -72,18 +70,3 @@ signoff:
 	$(MAKE) signoff-$(TOP) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
-
-# hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and the clock trunk report
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: all $(foreach level,$(CHECK_LEVELS),clock-trunk-$(level))
-	mkdir -p $(HANDOFF)
-	cp $(VIEWS)/$(PARTITION).lef $(VIEWS)/$(PARTITION)_*.lib $(HANDOFF)/
-	for level in $(CHECK_LEVELS); do \
-	  stage=$$(case $$level in $(TOP)) echo $(FINAL_$(TOP));; *) echo $(FINAL_$(PARTITION));; esac) ; \
-	  for suffix in gds v spef def; do cp $(BUILD)/$$level/$$stage.$$suffix $(HANDOFF)/$$level.$$suffix; done ; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/ ; \
-	  python3 scripts/pin_order.py $(BUILD)/$$level/$$stage.def > $(HANDOFF)/$$level.pin_order.csv ; \
-	  cp $(BUILD)/$$level/clock_trunk.rpt $(HANDOFF)/$$level.clock_trunk.rpt ; \
-	done
-	cp constraints/grade.tcl $(HANDOFF)/
