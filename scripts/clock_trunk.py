@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
 import sys
 from collections import defaultdict
@@ -130,6 +131,9 @@ if total == 0:
     fail(f"{len(trunk)} trunk nets, none routed")
 scale = float(units.group(1))
 layers = TRUNK_LAYERS[args.level]
+digest = hashlib.sha256(text.encode()).hexdigest()[:12]
+print(f"# clock trunk of {args.level}, written by scripts/clock_trunk.py from {args.def_file} "
+      f"(sha256 {digest}...) by make clock-trunk-reports")
 print(f"clock trunk of {args.level}: {len(trunk)} nets, {repeaters} buffers and inverters")
 print(f"{'layer':8}{'wire um':>12}{'share':>9}")
 for layer in sorted(by_layer, key=lambda name: int(re.sub(r"\D", "", name) or 0)):

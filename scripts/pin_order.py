@@ -1,9 +1,12 @@
+import hashlib
 import re
 import sys
 
 # pin order of a level, edge by edge, from its DEF
 def_path = sys.argv[1]
 text = open(def_path).read()
+digest = hashlib.sha256(text.encode()).hexdigest()[:12]
+design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 width, height = [int(v) for v in re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups()]
 section = text[text.index("\nPINS "):text.index("\nEND PINS")]
@@ -26,6 +29,8 @@ for block in re.split(r"\n\s*- ", section)[1:]:
     pins.append((edge, along, name, layer.group(1)))
 if not pins:
     sys.exit("FAIL: no pins")
+print(f"# pin order of {design}, written by scripts/pin_order.py from {def_path} "
+      f"(sha256 {digest}...) by make pin-orders")
 print("edge,order,pin,layer,position_um")
 for edge in ("north", "east", "south", "west", "inside"):
     ordered = sorted(p for p in pins if p[0] == edge)

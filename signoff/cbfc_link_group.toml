@@ -96,3 +96,13 @@ model = ["tb/models/fakeram_256x64.v"]
 what = "unread_input"
 names = ["limit_in[12]", "limit_in[13]", "limit_in[14]", "limit_in[15]"]
 reason = "limit_in carries 16 bits for every counter width, and the bits at and above COUNT_WIDTH (12) are zero"
+
+# the committed pin order and clock trunk report, written from the routed layout by 'make pin-orders
+# clock-trunk-reports' and compared with the ones that 'make handoff-reports' builds from it
+[[rebuilt]]
+committed = "doc/pin_orders/cbfc_link_group.csv"
+built = "build/handoff/cbfc_link_group/cbfc_link_group_pin_order.csv"
+
+[[rebuilt]]
+committed = "doc/clock_trunk/cbfc_link_group.rpt"
+built = "build/handoff/cbfc_link_group/cbfc_link_group_clock_trunk.rpt"
