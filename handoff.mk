@@ -62,14 +62,16 @@ $(HANDOFF)/$(1)/$(1)_pin_order.csv: $(call final_stage,$(1)).def scripts/pin_ord
 	mkdir -p $$(@D)
 	python3 scripts/pin_order.py $$< > $$@
 
-# the report is written only where the share is met
+# the report keeps a share below the limit, which clock-trunk-LEVEL then fails; a report without a verdict fails here
 $(HANDOFF)/$(1)/$(1)_clock_trunk.rpt: $(call final_stage,$(1)).def scripts/clock_trunk.py
 	mkdir -p $$(@D)
-	python3 scripts/clock_trunk.py $$< --level $(1) > $$@.new || (cat $$@.new; rm -f $$@.new; false)
+	python3 scripts/clock_trunk.py $$< --level $(1) > $$@.new 2>&1; \
+	  grep -q "^clock trunk: \(PASS\|FAIL: .* is below\)" $$@.new || (cat $$@.new; rm -f $$@.new; false)
 	mv $$@.new $$@
 
 clock-trunk-$(1): $(HANDOFF)/$(1)/$(1)_clock_trunk.rpt
 	cat $$<
+	grep -q "^clock trunk: PASS" $$<
 
 doc/pin_orders/$(1).csv: $(HANDOFF)/$(1)/$(1)_pin_order.csv
 	mkdir -p $$(@D)

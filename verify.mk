@@ -59,9 +59,9 @@ checks: xcheck $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) clock-trunk-$
   clock-tree-flat flat-timing slvt-share
 
 # whole sign-off, one level at a time, partition first
-# the pin orders and trunk reports are built first, for the comparison with their committed copies
+# the level's pin order and trunk report are built first, for the comparison with their committed copies
 signoff-%: all
-	$(MAKE) handoff-reports
+	$(MAKE) $(HANDOFF)/$*/$*_pin_order.csv $(HANDOFF)/$*/$*_clock_trunk.rpt
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 signoff:
