@@ -122,7 +122,7 @@ Constraints
 -----------
 
 The project's constraints (``constraints/``) are Tcl that reads the corner and
-mode from the environment and sources helper files. The hand-off constraints
+mode from the environment and sources other files. The hand-off constraints
 are written from a timing session on the routed layout after those have been
 read, one file for each mode and corner, so they read without the project's
 files. A file is needed for each corner because the derates differ by corner:
