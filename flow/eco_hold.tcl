@@ -44,7 +44,7 @@ global_route -start_incremental
 # transitions that the routed wires broke, then hold repair on the routed wires; cells stay where they are,
 # setup is kept. the parasitics are sign-off's own, so a small margin serves: at 20 ps the repair buffered
 # over a thousand nets, and the rows about the top region's clock band could not place them near their
-# drivers (168 misses after the round against 62 before, top-eco-25)
+# drivers (168 misses after the round against 62 before, top-eco-26)
 repair_design -slew_margin 5
 
 # a small margin: sign-off's slack matched this session's within a few picoseconds, and every spare buffer
