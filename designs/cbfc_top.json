@@ -47,7 +47,7 @@
       "+test=stale",
       "+test=limits",
       "+test=order",
-      "+test=restart",
+      "+test=restart +then=rx_reset",
       "+test=stats",
       "+test=cellbus",
       "+test=latency",

@@ -30,6 +30,7 @@ module cbfc_tb;
   localparam int FLAG_CLEAR_EDGE = 2;
   localparam int LIMIT_GRANT_ALLOWANCE = 3;
   localparam int RESET_DEPTH = 6;
+  localparam int ONE_US = 900;
 
   // reset and clear
   localparam int RESET_SETTLE = 8;
@@ -309,6 +310,8 @@ module cbfc_tb;
   longint peer_resync_due [GROUPS];
   int peer_resync_pointer [GROUPS];
   bit peer_group_on [GROUPS];
+  bit peer_in_reset [GROUPS];
+  bit peer_hold [GROUPS];
   int peer_lost;
   int peer_repeated;
   int peer_sent;
@@ -491,6 +494,8 @@ module cbfc_tb;
         taken_history[h] = 0;
       end
       peer_group_on[g] = 1;
+      peer_in_reset[g] = 0;
+      peer_hold[g] = 0;
       request_cursor[g] = 0;
       peer_link_pointer[g] = 0;
       config_uncertain_from[g] = 0;
@@ -1011,7 +1016,7 @@ module cbfc_tb;
   endfunction
 
   function automatic logic [47:0] peer_resync(int pair);
-    if (peer_restart[pair]) begin
+    if (peer_restart[pair] || peer_hold[pair / (LINKS * PRIORITIES)]) begin
       peer_restart[pair] = 0;
       return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, peer_cumulative[pair], 15'd0);
     end
@@ -1057,7 +1062,7 @@ module cbfc_tb;
     // peer cells with held headers
     for (int l = 0; l < LINKS; l++) begin
       link = g * LINKS + l;
-      if (cycle < peer_next_cell[link])
+      if (cycle < peer_next_cell[link] || peer_in_reset[g] || peer_hold[g])
         continue;
       found = 0;
       for (int step = 1; step <= PRIORITIES && !found; step++) begin
@@ -1083,7 +1088,8 @@ module cbfc_tb;
     end
 
     // peer resync rotation
-    if (peer_resyncs_on && peer_resync_interval > 0 && cycle >= peer_resync_due[g] && control_queue[g].size() < 4) begin
+    if (peer_resyncs_on && !peer_in_reset[g] && peer_resync_interval > 0 && cycle >= peer_resync_due[g]
+        && control_queue[g].size() < 4) begin
       pair = g * LINKS * PRIORITIES + (peer_resync_pointer[g] % LINKS) * PRIORITIES + peer_resync_pointer[g] / LINKS;
       peer_control(g, peer_resync(pair));
       peer_resync_pointer[g] = (peer_resync_pointer[g] + 1) % (LINKS * PRIORITIES);
@@ -2928,6 +2934,156 @@ module cbfc_tb;
     settle_statistics(links, 2);
   endtask
 
+  // core reset of the peer alone: its pending credits are lost, its link layer keeps its buffers and held cells
+  function automatic void reset_peer_core(int g);
+    for (int pair = g * GROUP_PAIRS; pair < (g + 1) * GROUP_PAIRS; pair++) begin
+      credits_lost[pair] += peer_pending[pair];
+      peer_pending[pair] = 0;
+      peer_cumulative[pair] = 0;
+      peer_sequence[pair] = 0;
+    end
+    peer_resync_pointer[g] = 0;
+    peer_in_reset[g] = 1;
+    peer_hold[g] = 1;
+  endfunction
+
+  function automatic int peer_pending_credits(int g);
+    int credits;
+    credits = 0;
+    for (int pair = g * GROUP_PAIRS; pair < (g + 1) * GROUP_PAIRS; pair++)
+      credits += peer_pending[pair];
+    return credits;
+  endfunction
+
+  task automatic read_restart_count(int link, output longint count);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(ADDRESS_STATISTICS + 16'(8 * (link * STATISTIC_KINDS + STATISTIC_RESTART)), data, response);
+    expect_equal("rx_reset_confirm", response, RESPONSE_OKAY, "restart count read response");
+    count = longint'(data);
+  endtask
+
+  // restarts on every pair of a group, confirmed by registers as software does it at the peer
+  task automatic confirm_restarts(int g);
+    logic [15:0] flag_address;
+    logic [31:0] flag_mask;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint first_count [LINKS];
+    longint count;
+    bit grown [LINKS];
+    int links_grown;
+    longint started;
+    bit confirmed;
+
+    flag_address = (g < 2) ? ADDRESS_SEQUENCE_FLAG_LOW : ADDRESS_SEQUENCE_FLAG_HIGH;
+    flag_mask = 32'hffff << (16 * (g % 2));
+    confirmed = 0;
+    for (int attempt = 0; attempt < 4 && !confirmed; attempt++) begin
+      write_register(flag_address, flag_mask);
+      wait_cycles(ONE_US);
+      for (int l = 0; l < LINKS; l++) begin
+        read_restart_count(g * LINKS + l, first_count[l]);
+        grown[l] = 0;
+      end
+      links_grown = 0;
+      started = cycle;
+      while (links_grown < LINKS && cycle - started < 8000) begin
+        wait_cycles(64);
+        for (int l = 0; l < LINKS; l++) begin
+          if (grown[l])
+            continue;
+          read_restart_count(g * LINKS + l, count);
+          if (count >= first_count[l] + PRIORITIES) begin
+            grown[l] = 1;
+            links_grown++;
+          end
+        end
+      end
+      axi_read(flag_address, data, response);
+      confirmed = links_grown == LINKS && (data & flag_mask) == 0;
+      note($sformatf("restart confirmation %0d: %0d links with 8 restarts, flags %h", attempt, links_grown,
+                     data & flag_mask));
+    end
+    if (confirmed)
+      pass("rx_reset_confirm");
+    else
+      fail("rx_reset_confirm", $sformatf("restarts of group %0d not confirmed", g));
+  endtask
+
+  // receive-side reset in mid-traffic, the bring-up procedure, then credits and grants at the limit
+  task automatic test_rx_reset();
+    int g;
+    int links [$];
+    int waited;
+    int lost;
+    int short_credits;
+    int pair;
+    longint granted_before [ALL_PAIRS];
+
+    g = 1;
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(600);
+
+    note("core reset of the peer of group 1");
+    waited = 0;
+    while (peer_pending_credits(g) < 4 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    lost = peer_pending_credits(g);
+    note($sformatf("%0d credits pending at the peer", lost));
+    reset_peer_core(g);
+    wait_cycles(RESET_SETTLE + TOP_CLEAR + READY_SLACK);
+    peer_in_reset[g] = 0;
+
+    // the peer is in restart hold with a short resync interval
+    note("restart confirmation");
+    peer_resync_interval = 4;
+    peer_resync_due[g] = cycle;
+    confirm_restarts(g);
+    peer_hold[g] = 0;
+    peer_resync_interval = 64;
+    wait_cycles(800);
+
+    // every credit accounted for
+    note("drain");
+    drain();
+    short_credits = 0;
+    for (pair = g * GROUP_PAIRS; pair < (g + 1) * GROUP_PAIRS; pair++) begin
+      short_credits += cbfc_ref_model::limit[pair] - cbfc_ref_model::counter[pair];
+      expect_equal("rx_reset_whole", cbfc_ref_model::counter[pair], cbfc_ref_model::limit[pair],
+                   $sformatf("counter of pair %0d after the bring-up", pair));
+    end
+    $display("FIGURE rx_reset_credits_short %0d", short_credits);
+    expect_equal("rx_reset_lost", short_credits, lost, "credits short against those pending at the peer's reset");
+
+    // grants up to the limit with no returns, the groups whose peer ran on as reference
+    note("grants at the limit");
+    for (int h = 0; h < GROUPS; h++)
+      peer_group_on[h] = 0;
+    for (int h = 0; h < GROUPS; h++)
+      foreach (request_pairs[h][n]) begin
+        pair = request_pairs[h][n];
+        granted_before[pair] = granted_total[pair];
+        request(pair, limit_written[pair] + 4);
+      end
+    wait_cycles(1200);
+    for (int h = 0; h < GROUPS; h++)
+      foreach (request_pairs[h][n]) begin
+        pair = request_pairs[h][n];
+        expect_equal(h == g ? "rx_reset_full_limit" : "full_limit", granted_total[pair] - granted_before[pair],
+                     limit_written[pair], $sformatf("grants of pair %0d without returns", pair));
+      end
+    for (int h = 0; h < GROUPS; h++)
+      peer_group_on[h] = 1;
+    drain();
+    void'(active_links(4, links));
+    settle_statistics(links, 2);
+  endtask
+
   // repeated fields
   task automatic test_stats();
     int links [$];
@@ -3334,10 +3490,8 @@ module cbfc_tb;
     settle_statistics('{5}, 1);
   endtask
 
-  initial begin
-    @(posedge core_clk);
-    bring_up();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
@@ -3351,11 +3505,22 @@ module cbfc_tb;
       "latency": test_latency();
       "pairs": test_pairs();
       "short_reset": test_short_reset();
+      "rx_reset": test_rx_reset();
       default: begin
-        $display("ERROR unknown test %s", test_name);
+        $display("ERROR unknown test %s", name);
         error_count++;
       end
     endcase
+  endtask
+
+  // +then= runs a second test in the same run, because the sign-off list holds twelve runs
+  initial begin
+    string then_name;
+    @(posedge core_clk);
+    bring_up();
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name))
+      run_test(then_name);
     finish_run();
   end
 
