@@ -70,10 +70,120 @@ Each ``fakeregfile_64x64`` is counted at 1.2 mW and each ``fakeram_256x64``
 at 2.0 mW. The SRAM timing views are typical only, so paths through them are
 estimates.
 
-Bring-up
---------
+Resets and bring-up
+-------------------
 
-After ``core_rst_n``, software waits for the ready bit, writes the limits and
-clears restart hold once the peer has received a restart on every pair. The
-procedure, the reset of one side alone and the order of requests that meet are
-given in *Madtom-CBFC Interface*.
+The block has two synchronous, active-low resets, ``core_rst_n`` on
+``core_clk`` and ``axi_rst_n`` on ``axi_clk``. Either can be asserted alone.
+Each takes effect D edges after its port and ends D edges after the port rises
+(*Madtom-CBFC Interface*, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Cleared or stopped
+     - Kept
+   * - ``core_rst_n``
+     - All credit state (counters, limits, eligibility, request tables,
+       pending counts, picker, resync timers and sequence checks) and the
+       configuration registers. When the reset ends, each partition clears its
+       banks (64 cycles) and the top its SRAMs (256 cycles). Every group is in
+       restart hold. Until the clears have finished, ``s_ready`` and
+       ``n_ready`` are low, fields, releases and requests are ignored and the
+       AXI port accepts no transfer. Cells at ``cell_in`` are dropped while the
+       reset is in effect.
+     - The AXI channel logic. A response already offered is held until it is
+       taken, and any other transfer accepted before the reset completes with
+       SLVERR (a read with data 0). The cell bus passes cells again from the
+       cycle after the reset ends.
+   * - ``axi_rst_n``
+     - The AXI4-Lite channels. All AXI outputs are 0, and an outstanding
+       response is dropped. A write accepted before the reset is performed in
+       full or not at all.
+     - Credit state, configuration, limits and statistics. Credit traffic and
+       the cell bus go on undisturbed. A transfer offered in the first
+       ``axi_clk`` cycle after the reset waits until the reset has ended and is
+       then accepted.
+
+After ``axi_rst_n`` alone, software repeats every transfer whose response it
+did not receive. A repeated limit or register write leaves the same state as a
+single one. A repeated SEQ_FLAG write can also clear a flag raised in between.
+
+The link layer must hold the releases that fall due while ``s_ready`` is low
+and send them once it is high, because releases sent before are ignored and
+their credits would never reach the peer.
+
+Bringing a link back after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The blocks at the two ends of a link keep matching cumulative counts for every
+pair. A core reset of one of them clears its counts, and restart hold brings
+the two back into step. The reset side below is the block whose core was reset,
+and the peer is the block at the other end of its links, which keeps running.
+Software brings each group of the reset side back as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - Step
+     - Block
+     - Action
+   * - 1
+     - reset side
+     - Read STATUS until it reads 1. No transfer is accepted before the clears
+       have finished.
+   * - 2
+     - reset side
+     - Write IDLE_TIME, RESYNC_INTERVAL and RESYNC_DEADLINE where their reset
+       values do not suit. RESYNC_INTERVAL must not be 0, because the restarts
+       travel in resync cells. A short interval (4, say) brings the restarts
+       round sooner.
+   * - 3
+     - peer
+     - For each link of the group, write 1 to the link's SEQ_FLAG bit, wait
+       1 us and read the link's restart count (STATS kind 5). Read the count
+       again until it has grown by at least 8, then read the SEQ_FLAG bit. If
+       the bit is set, repeat this step for the link.
+   * - 4
+     - reset side
+     - Write 0 to the group's CONTROL bit. Headers and credit cells then carry
+       the pending credits, numbered from 1.
+   * - 5
+     - reset side
+     - Write the limits. If the peer was reset at the same time, write them at
+       once. Otherwise keep them at 0 until the peer reports its receive
+       buffers of the link empty and the link's clip count (STATS kind 4) on
+       the reset side has not grown for IDLE_TIME plus one round trip of the
+       link, then write them.
+   * - 6
+     - reset side
+     - Write RESYNC_INTERVAL back if step 2 changed it.
+
+The wait of step 3 lets earlier events reach the statistics SRAM, so only
+restarts sent after this reset are counted. Eight restarts with a clear flag
+are consecutive priorities, one on each pair. The peer's sequence check takes
+the first restart of a link without raising its flag. A flag set in step 3
+means that a restart was out of turn or a deadline window passed without a
+resync while the reset side was down. The peer needs no other action, and
+software never sets a CONTROL bit on a running link.
+
+Credits lost by a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The credits that the reset side had freed and not yet returned (its pending
+counts), and any of its headers that reach the peer after its restart, are lost
+to the peer's counters. No resync returns them, because both words restart from
+the same count (*Madtom-CBFC Specification*, section Restart). Each pair of the
+link then holds fewer credits at the peer than its limit, and the peer can have
+that many fewer cells outstanding on the pair, until its own core is reset. A link
+therefore gets all its credits back only when both blocks are reset and brought
+up together, and step 5 then writes the limits at once.
+
+The testbench run ``rx_reset`` resets the core of the receiving peer of group 1
+in mid-traffic and follows steps 3 and 4. At commit 91ccb7d every credit is
+accounted for, and group 1 ends 4 credits short, the credits that were pending
+at the peer. Three pairs with a limit of 16 are granted 15, 15 and 14 cells
+without returns, where the other groups are granted 16.
