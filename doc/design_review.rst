@@ -97,7 +97,8 @@ the placed design to the floorplan and scan targets.
      - serious
      - Each word has a start bit, and the first resync after a side's clear is a
        restart that the receiver takes without restoring.
-     - messages model, ``+test=restart``, ``+test=core_reset``
+     - messages model, ``+test=restart``, ``+test=core_reset``,
+       ``+test=rx_reset``
    * - R10
      - A single-port statistics SRAM manages one read-modify-write in two
        cycles, but two groups can bring two events per cycle. Counts are then
