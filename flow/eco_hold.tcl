@@ -72,7 +72,8 @@ proc hold_leftovers {} {
         -slack_max [expr {max($::eco_hold_margin, $::eco_input_margin, $::eco_macro_margin)}]] {
       set start [get_full_name [get_property $end startpoint]]
       set margin [expr {[string first / $start] < 0 ? $::eco_input_margin : $::eco_hold_margin}]
-      if {[dict exists $::tree_macro_pins [[[[sta::sta_to_db_pin [$end pin]] getInst] getMaster] getName]]} {
+      set end_pin [sta::sta_to_db_pin [$end pin]]
+      if {$end_pin ne "NULL" && [dict exists $::tree_macro_pins [[[$end_pin getInst] getMaster] getName]]} {
         set margin [expr {max($margin, $::eco_macro_margin)}]
       }
       if {[$end slack] * 1e12 >= $margin} {
