@@ -57,9 +57,10 @@ set clock_root_path {61.888 106.92 159.888 106.92 257.888 106.92}
 # region's gates branch off its chain early, since the trees behind them take 50 to 180 ps, the cell bus
 # slices' longest, whose registers lie at both ends of the die. each long branch starts with a buffer beside
 # the root, so that the root drives short stubs: driving the four 100 um branches itself, it left 78 to 95 ps
-# of transition at their far ends
+# of transition at their far ends. the west chain has a buffer at 86 um, since its 117 um step read 70 ps at
+# its end on sign-off's parasitics (top-eco-28)
 set clock_taps {
-  west {257.888 106.92 144.888 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
+  west {257.888 106.92 144.888 106.92 86.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
     28.0 106.92 28.0 106.92}
   west_cells {28.0 106.92 28.0 106.92 28.0 106.92}
   west_rows {28.0 106.92}

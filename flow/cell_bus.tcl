@@ -85,3 +85,49 @@ foreach net $spans {
 set_dont_touch [get_nets $spans]
 set_dont_touch [get_cells {bus_repeater* bus_launch* bus_fanout*}]
 puts "cell bus: $launched bits launched, $repeated repeated in the column channel, $fanned fanned out, [llength $spans] spans"
+
+# the m6 tracks beside each lane are closed to other nets along its spans: a net that the router ran beside a
+# lane for 97 um gave that lane 23 fF of coupling and 80 ps at its load, where its neighbours had 5 to 7 fF
+# (top-040). the closures stop 2 um short of the lanes' pins and buffers, where the lanes leave m6
+set m6 [[ord::get_db_tech] findLayer M6]
+set track_pitch 0.064
+set track_offset 0.016
+set lane_tracks {}
+set gaps [list [list [expr {$column_x - 3.0}] [expr {$column_x + 3.0}]]]
+foreach partition [find_blocks cbfc_link_group] {
+  set xs {}
+  foreach iterm [$partition getITerms] {
+    if {[string match cell_through_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend xs [microns [$box xMin]] [microns [$box xMax]]
+      dict set lane_tracks [expr {round(([pin_height $iterm] - $track_offset) / $track_pitch)}] 1
+    }
+  }
+  lappend gaps [list [expr {[tcl::mathfunc::min {*}$xs] - 2.0}] [expr {[tcl::mathfunc::max {*}$xs] + 2.0}]]
+}
+set segments {}
+set start [expr {$launch_x + 4.0}]
+foreach gap [lsort -real -index 0 $gaps] {
+  lassign $gap from to
+  if {$from > $start} {
+    lappend segments [list $start $from]
+  }
+  set start [expr {max($start, $to)}]
+}
+lappend segments [list $start [expr {$east_x - 2.0}]]
+set closed {}
+foreach track [dict keys $lane_tracks] {
+  foreach side {-1 1} {
+    set free [expr {$track + $side}]
+    if {[dict exists $lane_tracks $free] || [dict exists $closed $free]} {
+      continue
+    }
+    dict set closed $free 1
+    set y [expr {$track_offset + $free * $track_pitch}]
+    foreach segment $segments {
+      lassign $segment x0 x1
+      odb::dbObstruction_create $block $m6 [dbu $x0] [dbu [expr {$y - 0.016}]] [dbu $x1] [dbu [expr {$y + 0.016}]]
+    }
+  }
+}
+puts "cell bus: [dict size $lane_tracks] lane tracks, [dict size $closed] tracks beside them closed in [llength $segments] spans"

@@ -9,9 +9,9 @@ foreach corner $corners {
 }
 
 # the hold rounds place their cells where the rows have room, which can leave a weak driver on a long wire;
-# on the routed and extracted layout, each driver of a load over the limit less 4 ps is sized up two steps, a
-# register, whose size also loads its clock leaf, gets a buffer beside it that takes its loads, and a strong
-# driver gets a repeater halfway to its loads
+# on the routed and extracted layout, each driver of a load over the limit less 4 ps is sized up two steps,
+# registers too, since a buffer beside a register in the full rows of the top region was placed up to 20 um
+# away (top-eco-28), and a strong driver gets a repeater halfway to its loads
 set slew_limit 66.0
 remove_fillers
 set block [ord::get_db_block]
@@ -81,6 +81,14 @@ foreach net [dict values $slow_nets] {
     if {$index >= 0 && $index < [llength $steps] - 1} {
       set target [lindex $steps [expr {min($index + 2, [llength $steps] - 1)}]]
       $driver swapMaster [[ord::get_db] findMaster ${kind}${target}_$flavor]
+      incr sized
+      continue
+    }
+  }
+  if {[regexp {^(SDF[HL])x([1-4])_(ASAP7_75t_\w+)$} $master_name -> kind size flavor] && $size < 4} {
+    set stronger [[ord::get_db] findMaster ${kind}x[expr {min($size + 2, 4)}]_$flavor]
+    if {$stronger ne "NULL"} {
+      $driver swapMaster $stronger
       incr sized
       continue
     }
