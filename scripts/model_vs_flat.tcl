@@ -34,6 +34,17 @@ proc end_name {end} {
   return [get_full_name [$end pin]]
 }
 
+# a path from or to a top port counts from the mean register arrival, which flat timing takes over the
+# partitions' registers too, about 19 ps earlier at FF, so such paths are left to sign-off's port checks
+proc port_path {end} {
+  foreach pin [[$end path] pins] {
+    if {[dict exists $::data_ports [get_full_name $pin]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # the partition pin where a flat path enters a copy from outside: the net of its first pin inside that
 # copy, whose name in the copy is the port's
 proc entry_pin {end} {
@@ -164,6 +175,11 @@ if {$level eq "flat"} {
   stop "unknown level $level"
 }
 
+set data_ports [dict create]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  dict set data_ports [get_full_name $port] 1
+}
+
 # boundary pins of the four copies by class
 set copies [get_cells u_group*]
 if {[llength $copies] != 4} {
@@ -197,13 +213,21 @@ set many 100000
 if {$level eq "hier"} {
   set ends [sta::find_timing_paths -path_delay $side -to $inputs -group_path_count $many -endpoint_path_count 1]
   foreach end $ends {
-    set worst([end_name $end]) [slack_ps $end]
+    if {[port_path $end]} {
+      set ports([end_name $end]) 1
+    } else {
+      set worst([end_name $end]) [slack_ps $end]
+    }
   }
 } else {
   set ends [sta::find_timing_paths -path_delay $side -through $inputs -group_path_count $many -endpoint_path_count 1]
   foreach end $ends {
     set key [entry_pin $end]
     if {$key eq ""} {
+      continue
+    }
+    if {[port_path $end]} {
+      set ports($key) 1
       continue
     }
     set slack [slack_ps $end]
@@ -213,11 +237,19 @@ if {$level eq "hier"} {
   }
 }
 set missing 0
+set from_ports 0
 foreach pin $inputs {
   set key [get_full_name $pin]
+  if {![info exists worst($key)] && [info exists ports($key)]} {
+    incr from_ports
+    continue
+  }
   if {![info exists worst($key)]} {
     set ends [sta::find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends]} {
+    if {[llength $ends] && [port_path [lindex $ends 0]]} {
+      incr from_ports
+      continue
+    } elseif {[llength $ends]} {
       set worst($key) [slack_ps [lindex $ends 0]]
     } else {
       incr missing
@@ -226,15 +258,19 @@ foreach pin $inputs {
   }
   puts $dump [list inputs $key [format %.2f $worst($key)]]
 }
-puts "$check: $missing inputs without a timed path"
+puts "$check: $missing inputs without a timed path, $from_ports timed from top ports only"
 
 # partition outputs to top registers, and the lanes through the partitions, by endpoint
 foreach class {outputs lanes} {
   set ends [sta::find_timing_paths -path_delay $side -through [set $class] -group_path_count $many -endpoint_path_count 1]
+  set count 0
   foreach end $ends {
-    puts $dump [list $class [end_name $end] [format %.2f [slack_ps $end]]]
+    if {![port_path $end]} {
+      puts $dump [list $class [end_name $end] [format %.2f [slack_ps $end]]]
+      incr count
+    }
   }
-  puts "$check: $class, [llength $ends] endpoints"
+  puts "$check: $class, $count register endpoints of [llength $ends]"
 }
 close $dump
 puts "$check: $level $corner written"
