@@ -98,7 +98,7 @@ lane-coupling: $(LANE_SPEFS) $(CHECK_TOP).v $(CHECK_PARTITION).v
 MODEL_VS_FLAT_DIR := $(CHECK_DIR)/model_vs_flat
 MODEL_VS_FLAT_DUMPS := $(foreach corner,slow fast,$(foreach level,hier flat,$(MODEL_VS_FLAT_DIR)/$(corner)_$(level).txt))
 $(MODEL_VS_FLAT_DIR)/%.txt: $(CHECK_SPEFS) $(CHECK_TOP).v $(CHECK_PARTITION).v scripts/model_vs_flat.tcl \
-    scripts/flat_timing.tcl $(SDC_FILES_$(TOP)) FORCE
+    scripts/flat_timing.tcl $(SDC_FILES_$(TOP)) $(CHECK_VIEWS)/$(PARTITION)_slow.lib $(CHECK_VIEWS)/$(PARTITION)_fast.lib
 	mkdir -p $(@D)
 	$(CHECK_ENV) MODEL_VS_FLAT_DIR=$(@D) CORNER=$(firstword $(subst _, ,$*)) MODEL_VS_FLAT_LEVEL=$(lastword $(subst _, ,$*)) \
 	  sta -no_splash -threads 1 -exit scripts/model_vs_flat.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
