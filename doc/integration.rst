@@ -58,6 +58,47 @@ sign-off modes are ``func`` and ``shift``. Shift runs at 100 MHz with
 ``scan_en`` high, and every clock gate is then open. The 20 scan chains run
 from ``scan_in[k]`` to ``scan_out[k]``, 16 of them through the partitions.
 
+Partition timing model
+----------------------
+
+The partition's timing views are written from its routed layout, one corner
+in each session, with the grade derates of that corner in force. The model's
+setup and hold checks carry these derates. Its arcs, from ``core_clk`` to
+each output and through each cell bus lane, are written without derates and
+take the top's cell derate. An arc from ``core_clk`` is mostly the
+partition's clock insertion (103 to 112 ps at FF of about 190 ps), which
+flat timing derates as clock cells. The grade script therefore sets these
+derates on the partition's library cell, which it finds by name once the
+model is read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Corner
+     - Derate on ``cbfc_link_group``
+     - Covers
+   * - SS
+     - 1.13 late on cell delays (the grade's 1.09 and 0.04)
+     - lane arcs up to 3.5 ps faster in the model than in flat timing
+   * - FF
+     - 0.92 early and 1.08 late on cell delays
+     - the clock cells' aging derate on the partition's clock insertion, up
+       to 4.4 ps of hold on paths from the partition's outputs
+   * - FF
+     - 1.02 early on checks
+     - hold checks at the partition's inputs up to 1.2 ps smaller than in
+       flat timing
+
+A top timed with the model must read ``grade.tcl`` after the model. With
+these derates, no register path across a partition's boundary has more
+slack with the model than in flat timing, except for setup at SS at the
+inputs, within 0.6 ps. ``make model-vs-flat`` checks this against a
+tolerance of 1 ps. Paths from a top port into a partition (``scan_in``)
+read about 19 ps more hold slack at the top than flat, because the port's
+budget counts from the mean arrival at the top's registers, which flat timing
+takes over the partitions' registers too.
+
 Power
 -----
 
