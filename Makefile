@@ -21,7 +21,7 @@ RTL_$(TOP) := $(RTL_$(PARTITION)) rtl/cbfc_sram_256x64.sv $(sort $(wildcard rtl/
 SDC_$(PARTITION) ?= constraints/$(PARTITION)_func.sdc
 SDC_$(TOP) ?= constraints/$(TOP)_func.sdc
 SDC_FILES_$(PARTITION) = $(SDC_$(PARTITION)) constraints/grade.tcl
-SDC_FILES_$(TOP) = $(SDC_$(TOP)) constraints/grade.tcl
+SDC_FILES_$(TOP) = $(SDC_$(TOP)) constraints/grade.tcl constraints/partition_model.tcl
 
 # macros, the partition's timing views by corner
 VIEWS := $(BUILD)/$(PARTITION)/views

@@ -84,7 +84,7 @@ endef
 
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(1).v $(BUILD)/$(1)/handoff/$(1).spef flow/write_sdc.tcl \
-    constraints/$(1)_$(2).sdc constraints/grade.tcl $(MACRO_LIBS_$(1)_$(3))
+    constraints/$(1)_$(2).sdc $(SDC_FILES_$(1)) $(MACRO_LIBS_$(1)_$(3))
 	mkdir -p $$(@D)
 	DESIGN=$(1) CORNER=$(3) SIGNOFF_MODE=$(2) SDC_FILE=constraints/$(1)_$(2).sdc HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  HANDOFF_LIBS="$($(call uc,$(3))_LIB_FILES) $(MACRO_LIBS_$(1)_$(3))" HANDOFF_SPEF=$(BUILD)/$(1)/handoff/$(1).spef \
@@ -93,7 +93,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(1).v $(BUILD)/$(1)/handoff
 	grep "^sdc:" $(BUILD)/$(1)/logs/handoff_sdc_$(2)_$(3).log
 
 $(BUILD)/$(1)/handoff/$(1)_$(2)_$(3).sdc.ok: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1).v \
-    $(BUILD)/$(1)/handoff/$(1).spef scripts/check_sdc.tcl constraints/$(1)_$(2).sdc constraints/grade.tcl
+    $(BUILD)/$(1)/handoff/$(1).spef scripts/check_sdc.tcl constraints/$(1)_$(2).sdc $(SDC_FILES_$(1))
 	mkdir -p $$(@D)
 	CORNER=$(3) SIGNOFF_MODE=$(2) $(call check_sdc_env,$(1),$(3)) CHECK_SDC=constraints/$(1)_$(2).sdc \
 	  CHECK_RESULT=$$@.reference sta -no_splash -threads 1 -exit scripts/check_sdc.tcl \

@@ -13,6 +13,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 source [file join [file dirname [info script]] grade.tcl]
+source [file join [file dirname [info script]] partition_model.tcl]
 
 # scan enable
 # held low in sign-off only; the flow leaves it free, so that its repair also fixes hold on the scan paths

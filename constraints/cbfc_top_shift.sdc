@@ -6,6 +6,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 source [file join [file dirname [info script]] grade.tcl]
+source [file join [file dirname [info script]] partition_model.tcl]
 
 # shift, every clock gate open through its test enable
 # no axi_clk here: the open gate passes every core_clk pulse, so the axi registers shift on core_clk
