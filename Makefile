@@ -161,7 +161,7 @@ $(BUILD)/%/6_eco.odb: $(BUILD)/%/stamps/eco
 	grep "^eco_hold:" $(@D)/logs/6_eco_shift.log
 	$(call corner_env,$*) ECO_SOURCE=6_eco_shift ECO_RESULT=6_eco $(RUN_STAGE) flow/eco_slew.tcl \
 	  > $(@D)/logs/6_eco.log 2>&1 || (tail -20 $(@D)/logs/6_eco.log; false)
-	grep "^eco slew:\|^eco_slew:" $(@D)/logs/6_eco.log
+	grep "^eco slew\|^eco_slew:" $(@D)/logs/6_eco.log
 
 $(BUILD)/%/6_eco.def $(BUILD)/%/6_eco.v $(BUILD)/%/6_eco.spef: $(BUILD)/%/6_eco.odb ;
 

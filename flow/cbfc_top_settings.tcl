@@ -97,7 +97,9 @@ set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set clock_macro_levels_up 1
 set hold_margin 12
 
-# routing
+# routing; long straight nets read up to 27 ps more transition on sign-off's parasitics than on the
+# router's estimate (runs/023)
+set route_slew_margin 20
 set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 
 # fill

@@ -7,155 +7,178 @@ set corners $::env(CORNERS)
 foreach corner $corners {
   read_spef -corner $corner $results/$::env(ECO_SOURCE).spef
 }
+set block [ord::get_db_block]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # the hold rounds place their cells where the rows have room, which can leave a weak driver on a long wire;
 # on the routed and extracted layout, each driver of a load over the limit less 4 ps is sized up two steps,
 # registers too, since a buffer beside a register in the full rows of the top region was placed up to 20 um
-# away (top-eco-28), and a strong driver gets a repeater halfway to its loads
+# away (top-eco-28), and a strong driver gets a repeater halfway to its loads. a clock buffer whose loads
+# read over 42 ps, as sized-up registers can make them, is sized up as well. the rerouted nets can leave
+# new misses, so there are two rounds
 set slew_limit 66.0
-remove_fillers
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
+set clock_slew_limit 42.0
 set drive_steps {
   BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
   INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
 }
-set slow_nets {}
-foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-  if {[get_property $pin slew_max] <= $slew_limit} {
-    continue
+
+proc size_up {inst} {
+  if {![regexp {^(BUF|INV)(x\w+?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind size flavor]} {
+    return 0
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-    dict set slow_nets [$net getName] $net
+  set steps [dict get $::drive_steps $kind]
+  set index [lsearch -exact $steps $size]
+  if {$index < 0 || $index == [llength $steps] - 1} {
+    return 0
   }
+  set target [lindex $steps [expr {min($index + 2, [llength $steps] - 1)}]]
+  $inst swapMaster [[ord::get_db] findMaster ${kind}${target}_$flavor]
+  return 1
 }
-set sized 0
-set buffered 0
-set left {}
-foreach net [dict values $slow_nets] {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads [sta::db_to_sta_pin $iterm]
+
+for {set round 1} {$round <= 2} {incr round} {
+  remove_fillers
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+
+  set slow_nets {}
+  set slow_clocks {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set slow_clocks [$net getName] $net
+    } elseif {$slew > $slew_limit} {
+      dict set slow_nets [$net getName] $net
     }
   }
-  set rule [$net getNonDefaultRule]
-  if {$driver eq "" || ($rule ne "NULL" && [$rule getName] eq "cell_bus")} {
-    lappend left [$net getName]
-    continue
+
+  set sized 0
+  set buffered 0
+  set left {}
+  foreach net [dict values $slow_clocks] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clk* [[$driver getInst] getName]] && [size_up [$driver getInst]]} {
+      incr sized
+    } else {
+      lappend left [$net getName]
+    }
   }
-  set master_name [[$driver getMaster] getName]
-  if {[regexp {^(BUF|INV)(x\w+?)_(ASAP7_75t_\w+)$} $master_name -> kind size flavor] && ![$driver isDoNotTouch]} {
-    set steps [dict get $drive_steps $kind]
-    set index [lsearch -exact $steps $size]
+  foreach net [dict values $slow_nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
+    set rule [$net getNonDefaultRule]
+    if {$driver eq "" || [$driver isDoNotTouch] || ($rule ne "NULL" && [$rule getName] eq "cell_bus")} {
+      lappend left [$net getName]
+      continue
+    }
+    set master_name [[$driver getMaster] getName]
+
     # a strong driver is slow at its loads only through the wire's own resistance: a repeater halves it
-    if {$kind eq "BUF" && $index >= [lsearch -exact $steps x12]} {
+    if {[regexp {^BUF(x\w+?)_} $master_name -> size] && $size in {x12 x12f x16f x24}} {
       set x 0
       set y 0
-      set count 0
       foreach load $loads {
         lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
         set x [expr {$x + $load_x}]
         set y [expr {$y + $load_y}]
-        incr count
       }
       lassign [$driver getLocation] driver_x driver_y
-      set middle [list [expr {($driver_x + $x / $count) / 2}] [expr {($driver_y + $y / $count) / 2}]]
+      set middle [list [expr {($driver_x + $x / [llength $loads]) / 2}] [expr {($driver_y + $y / [llength $loads]) / 2}]]
       insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L -location [lmap value $middle {microns $value}] \
         -buffer_name slew_eco -net_name slew_eco_net
       incr buffered
       continue
     }
-    if {$index >= 0 && $index < [llength $steps] - 1} {
-      set target [lindex $steps [expr {min($index + 2, [llength $steps] - 1)}]]
-      $driver swapMaster [[ord::get_db] findMaster ${kind}${target}_$flavor]
+    if {[size_up $driver]} {
       incr sized
       continue
     }
+    if {[regexp {^(SDF[HL])x([1-4])_(ASAP7_75t_\w+)$} $master_name -> kind size flavor] && $size < 4} {
+      set stronger [[ord::get_db] findMaster ${kind}x[expr {min($size + 2, 4)}]_$flavor]
+      if {$stronger ne "NULL"} {
+        $driver swapMaster $stronger
+        incr sized
+        continue
+      }
+    }
+    lappend left [$net getName]
   }
-  if {[regexp {^(SDF[HL])x([1-4])_(ASAP7_75t_\w+)$} $master_name -> kind size flavor] && $size < 4} {
-    set stronger [[ord::get_db] findMaster ${kind}x[expr {min($size + 2, 4)}]_$flavor]
-    if {$stronger ne "NULL"} {
-      $driver swapMaster $stronger
-      incr sized
-      continue
+  puts "eco slew, round $round: [dict size $slow_nets] nets over $slew_limit ps, [dict size $slow_clocks] clock nets over\
+    $clock_slew_limit ps, $sized drivers sized up, $buffered repeaters, [llength $left] left: [lrange $left 0 9]"
+
+  # only new and resized cells may move while legalizing
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {[string match SDF* $master_name]} {
-    insert_buffer -load_pins $loads -buffer_cell BUFx4f_ASAP7_75t_L \
-      -location [lmap value [$driver getLocation] {microns $value}] -buffer_name slew_eco -net_name slew_eco_net
-    incr buffered
-    continue
+  join_regions
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  lappend left [$net getName]
-}
-puts "eco slew: [dict size $slow_nets] nets over $slew_limit ps, $sized drivers sized up, $buffered buffers added,\
-  [llength $left] left: [lrange $left 0 9]"
 
-# only new and resized cells may move while legalizing
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-join_regions
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco slew, round $round: [llength $changed] cells changed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_slew_drc.rpt -verbose 1
+
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+
+  write_def $results/$::env(ECO_RESULT).def
+  # parasitics as sign-off reads them: the written DEF, extracted in a session of its own
+  set ::env(EXTRACT_DEF) $results/$::env(ECO_RESULT).def
+  set ::env(EXTRACT_SPEF) $results/$::env(ECO_RESULT).spef
+  exec {*}$::env(EXTRACT_STAGE) flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $results/$::env(ECO_RESULT).spef
   }
 }
-puts "eco slew: [llength $changed] cells changed, [dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_slew_drc.rpt -verbose 1
-
-filler_placement $filler_cells
-global_connect
-check_placement
 
 set stage eco_slew
 run_hook STAGE_HOOK
 write_db $results/$::env(ECO_RESULT).odb
-write_def $results/$::env(ECO_RESULT).def
 write_verilog -remove_cells [concat $filler_cells TAPCELL*] $results/$::env(ECO_RESULT).v
-
-# parasitics as sign-off reads them: the written DEF, extracted in a session of its own
-set ::env(EXTRACT_DEF) $results/$::env(ECO_RESULT).def
-set ::env(EXTRACT_SPEF) $results/$::env(ECO_RESULT).spef
-exec {*}$::env(EXTRACT_STAGE) flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $results/$::env(ECO_RESULT).spef
-}
 source flow/report_stage.tcl

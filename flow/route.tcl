@@ -11,9 +11,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# repairs on the routed estimate, their nets routed again
+# repairs on the routed estimate, their nets routed again. the estimate spreads a long wire's capacitance
+# along it, where sign-off's extraction puts it at the ends, so a level may ask for a slew margin here
 global_route -start_incremental
-repair_design
+repair_design -slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 join_regions
