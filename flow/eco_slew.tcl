@@ -8,6 +8,16 @@ foreach corner $corners {
   read_spef -corner $corner $results/$::env(ECO_SOURCE).spef
 }
 set block [ord::get_db_block]
+
+# parasitics as sign-off reads them: the written DEF, extracted in a session of its own
+proc extract_written {def spef} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec {*}$::env(EXTRACT_STAGE) flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -15,11 +25,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 # the hold rounds place their cells where the rows have room, which can leave a weak driver on a long wire;
 # on the routed and extracted layout, each driver of a load over the limit less 4 ps is sized up two steps,
 # registers too, since a buffer beside a register in the full rows of the top region was placed up to 20 um
-# away (top-eco-28), and a strong driver gets a repeater halfway to its loads. a clock buffer whose loads
-# read over 42 ps, as sized-up registers can make them, is sized up as well. the rerouted nets can leave
-# new misses, so there are two rounds
+# away (top-eco-28), and a strong driver gets a repeater halfway to its loads. the rerouted nets can leave
+# new misses, so there are up to three rounds. clock buffers keep their sizes: sizing up the west trunk moved
+# the launch clock of output ports and cost 5.9 ps of hold there (top-eco-29)
 set slew_limit 66.0
-set clock_slew_limit 42.0
 set drive_steps {
   BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
   INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
@@ -39,7 +48,22 @@ proc size_up {inst} {
   return 1
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
+  set slow_nets {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $slew_limit} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+  if {![dict size $slow_nets]} {
+    puts "eco slew, round $round: no net over $slew_limit ps"
+    break
+  }
+
   remove_fillers
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -47,35 +71,9 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_route -start_incremental
 
-  set slow_nets {}
-  set slow_clocks {}
-  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $clock_slew_limit} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      dict set slow_clocks [$net getName] $net
-    } elseif {$slew > $slew_limit} {
-      dict set slow_nets [$net getName] $net
-    }
-  }
-
   set sized 0
   set buffered 0
   set left {}
-  foreach net [dict values $slow_clocks] {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match clk* [[$driver getInst] getName]] && [size_up [$driver getInst]]} {
-      incr sized
-    } else {
-      lappend left [$net getName]
-    }
-  }
   foreach net [dict values $slow_nets] {
     set driver ""
     set loads {}
@@ -123,8 +121,8 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     lappend left [$net getName]
   }
-  puts "eco slew, round $round: [dict size $slow_nets] nets over $slew_limit ps, [dict size $slow_clocks] clock nets over\
-    $clock_slew_limit ps, $sized drivers sized up, $buffered repeaters, [llength $left] left: [lrange $left 0 9]"
+  puts "eco slew, round $round: [dict size $slow_nets] nets over $slew_limit ps, $sized drivers sized up, $buffered repeaters,\
+    [llength $left] left: [lrange $left 0 9]"
 
   # only new and resized cells may move while legalizing
   set locked {}
@@ -168,17 +166,13 @@ for {set round 1} {$round <= 2} {incr round} {
   check_placement
 
   write_def $results/$::env(ECO_RESULT).def
-  # parasitics as sign-off reads them: the written DEF, extracted in a session of its own
-  set ::env(EXTRACT_DEF) $results/$::env(ECO_RESULT).def
-  set ::env(EXTRACT_SPEF) $results/$::env(ECO_RESULT).spef
-  exec {*}$::env(EXTRACT_STAGE) flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner $corners {
-    read_spef -corner $corner $results/$::env(ECO_RESULT).spef
-  }
+  extract_written $results/$::env(ECO_RESULT).def $results/$::env(ECO_RESULT).spef
 }
 
 set stage eco_slew
 run_hook STAGE_HOOK
 write_db $results/$::env(ECO_RESULT).odb
+write_def $results/$::env(ECO_RESULT).def
 write_verilog -remove_cells [concat $filler_cells TAPCELL*] $results/$::env(ECO_RESULT).v
+extract_written $results/$::env(ECO_RESULT).def $results/$::env(ECO_RESULT).spef
 source flow/report_stage.tcl
