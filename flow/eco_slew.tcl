@@ -27,7 +27,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # registers too, since a buffer beside a register in the full rows of the top region was placed up to 20 um
 # away (top-eco-28), and a strong driver gets a repeater halfway to its loads. the rerouted nets can leave
 # new misses, so there are up to three rounds. clock buffers keep their sizes: sizing up the west trunk moved
-# the launch clock of output ports and cost 5.9 ps of hold there (top-eco-29)
+# the launch clock of output ports and cost 5.9 ps of hold there (top-eco-30)
 set slew_limit 66.0
 set drive_steps {
   BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
