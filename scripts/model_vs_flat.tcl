@@ -106,11 +106,10 @@ if {$level eq "compare"} {
       foreach row $rows {
         lassign $row key model flat
         if {$model - $flat > $tolerance} {
-          lappend over $row
+          lappend over [list $key $model $flat [expr {$model - $flat}]]
         }
       }
-      set over [lsort -real -decreasing -command {apply {{a b} {
-        expr {([lindex $a 1] - [lindex $a 2]) - ([lindex $b 1] - [lindex $b 2])}}}} $over]
+      set over [lsort -real -decreasing -index 3 $over]
       puts ""
       puts [format "%s, %s corner, %s: %d pins or endpoints, %d with the model above flat by over %.1f ps" \
         $class $corner [dict get {max setup min hold} $side] [llength $rows] [llength $over] $tolerance]
