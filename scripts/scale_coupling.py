@@ -2,7 +2,7 @@
 """Copy a SPEF with every coupling capacitor multiplied by a factor.
 
 The timer grounds coupling capacitors, so a factor of 2 counts the coupling of a net whose neighbours switch
-against it. The timer's own read_spef -coupling_reduction_factor was seen to change nothing (runs/025).
+against it. The timer's own read_spef -coupling_reduction_factor was seen to change nothing.
 """
 import argparse
 import sys
