@@ -45,13 +45,17 @@ foreach macro {fakeregfile_64x64 fakeram_256x64} {
 # lanes' arcs read up to 3.5 ps faster than flat at SS and the hold checks up to 1.2 ps smaller at FF, which
 # 4% more late derate and 2% on the hold checks cover
 set partition_cells [get_lib_cells -quiet */cbfc_link_group]
-if {[llength $partition_cells] && $grade_slow} {
-  set_timing_derate -late [expr {$cell_late + 0.04}] -cell_delay $partition_cells
-}
-if {[llength $partition_cells] && $grade_fast} {
-  set_timing_derate -early 0.92 -cell_delay $partition_cells
-  set_timing_derate -late [expr {max($cell_late, 1.08)}] -cell_delay $partition_cells
-  set_timing_derate -early 1.02 -cell_check $partition_cells
+if {[llength $partition_cells]} {
+  set partition_late $cell_late
+  if {$grade_slow} {
+    set partition_late [expr {$partition_late + 0.04}]
+  }
+  if {$grade_fast} {
+    set partition_late [expr {max($partition_late, 1.08)}]
+    set_timing_derate -early 0.92 -cell_delay $partition_cells
+    set_timing_derate -early 1.02 -cell_check $partition_cells
+  }
+  set_timing_derate -late $partition_late -cell_delay $partition_cells
 }
 
 # transition limits
