@@ -78,3 +78,16 @@ top-eco-22,2026-12-21,cbfc_top,6_eco,42.8,0.0,2.2,not recorded (incremental),not
 top-037,2026-12-21,cbfc_top,5_final,54.5,0.0,-8.7,7 (global route congestion total),0,80286.7
 top-eco-23,2026-12-21,cbfc_top,6_eco,52.9,0.0,3.1,not recorded (incremental),0,80506.3
 top-eco-24,2026-12-21,cbfc_top,6_eco (stopped and taken back: 574 repeaters left 313 transition misses),52.7,0.0,3.1,not reached,not reached,80650.7
+lg-019,2026-12-22,cbfc_link_group,5_final (extraction of the DEF at the final stage; layout and stream unchanged from lg-018),47.4,0.0,9.7,3 (global route congestion total),0,9873.5
+top-038,2026-12-22,cbfc_top,6_eco (rebuilt from the floorplan on lg-019's views; ECO at slew margin 20: 174 limit misses),2.2,0.0,-15.0,not recorded (overwritten),not recorded (overwritten),80590.0
+top-039,2026-12-22,cbfc_top,5_final (partition pins balanced by register arrival),18.1,0.0,-17.5,not recorded (overwritten),not recorded (overwritten),80322.1
+top-eco-25,2026-12-22,cbfc_top,6_eco_func (registers kept from sizing; 287 limit misses; stopped),10.7,0.0,3.6,not recorded (incremental),not reached,80661.1
+top-eco-26,2026-12-22,cbfc_top,6_eco_func (slew margin 20; 294 limit misses; stopped),10.7,0.0,3.6,not recorded (incremental),not reached,80660.2
+top-eco-27,2026-12-22,cbfc_top,6_eco_func (slew margin 5; 174 limit misses; the shift pass stopped on an overlap),11.9,0.0,3.7,not recorded (incremental),not reached,80571.6
+top-040,2026-12-22,cbfc_top,5_final (partition reset stretch; partitions aimed 25 ps ahead; 262 limit misses),27.9,0.0,-20.0,not recorded (overwritten),not recorded (overwritten),80298.1
+top-eco-28,2026-12-22,cbfc_top,6_eco (first slew pass; 60 limit misses),25.7,0.0,3.7,not recorded (incremental),0,80530.1
+top-041,2026-12-22,cbfc_top,5_final (m6 tracks beside the lanes closed; 156 limit misses),28.4,0.0,-94.5,not recorded (overwritten),0,80202.8
+top-eco-29,2026-12-22,cbfc_top,6_eco (registers sized up; 84 limit misses and 48.2 ps clock slew),11.8,0.0,3.8,not recorded (incremental),0,80467.3
+top-042,2026-12-22,cbfc_top,5_final (transition repair at global route with a 20 ps margin; partition model derates; 51 limit misses),43.6,0.0,-5.3,21 (global route congestion total),0,80403.3
+top-eco-30,2026-12-22,cbfc_top,6_eco (clock buffers sized up in the last pass: hold -5.9 ps at output ports),42.9,0.0,-5.9,not recorded (incremental),0,80550.4
+top-eco-31,2026-12-22,cbfc_top,6_eco (three rounds of the last pass; 7 limit misses in the flow's report),42.9,0.0,3.0,not recorded (incremental),0,80550.1
