@@ -55,7 +55,7 @@ clock-tree-%:
 # CHECK_TOP, CHECK_PARTITION and CHECK_VIEWS may name another layout's files
 CHECK_TOP ?= $(call final_stage,$(TOP))
 CHECK_PARTITION ?= $(call final_stage,$(PARTITION))
-CHECK_VIEWS ?= $(VIEWS)
+CHECK_VIEWS ?= $(BUILD)/$(PARTITION)/views
 CHECK_DIR := $(BUILD)/checks
 CHECK_LEFS_$(TOP) = $(RAM_LEF) $(CHECK_VIEWS)/$(PARTITION).lef
 CHECK_LEFS_$(PARTITION) = $(MACRO_LEFS_$(PARTITION))
