@@ -35,7 +35,7 @@
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset +then=short_reset",
       "+test=axi_reset",
       "+test=loss",
       "+test=stale",
@@ -45,8 +45,7 @@
       "+test=stats",
       "+test=cellbus",
       "+test=latency",
-      "+test=pairs",
-      "+test=short_reset"
+      "+test=pairs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,7 +41,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset +then=short_reset",
       "+test=axi_reset",
       "+test=loss",
       "+test=stale",
@@ -51,8 +51,7 @@
       "+test=stats",
       "+test=cellbus",
       "+test=latency",
-      "+test=pairs",
-      "+test=short_reset"
+      "+test=pairs"
     ]
   },
   "spec": "doc/plan.rst",
