@@ -3011,15 +3011,40 @@ module cbfc_tb;
       fail("rx_reset_confirm", $sformatf("restarts of group %0d not confirmed", g));
   endtask
 
-  // receive-side reset in mid-traffic, the bring-up procedure, then credits and grants at the limit
+  // grants of every requested pair with the peers holding their returns
+  task automatic grants_without_returns(string name, int g, int short_by [ALL_PAIRS]);
+    int pair;
+    longint granted_before [ALL_PAIRS];
+
+    for (int h = 0; h < GROUPS; h++)
+      peer_group_on[h] = 0;
+    for (int h = 0; h < GROUPS; h++)
+      foreach (request_pairs[h][n]) begin
+        pair = request_pairs[h][n];
+        granted_before[pair] = granted_total[pair];
+        request(pair, limit_written[pair] + 4);
+      end
+    wait_cycles(1200);
+    for (int h = 0; h < GROUPS; h++)
+      foreach (request_pairs[h][n]) begin
+        pair = request_pairs[h][n];
+        expect_equal(h == g ? name : "full_limit", granted_total[pair] - granted_before[pair],
+                     limit_written[pair] - short_by[pair], $sformatf("grants of pair %0d without returns", pair));
+      end
+    for (int h = 0; h < GROUPS; h++)
+      peer_group_on[h] = 1;
+    drain();
+  endtask
+
+  // receive-side reset in mid-traffic loses the credits pending there, and a reset of both blocks brings them back
   task automatic test_rx_reset();
     int g;
     int links [$];
     int waited;
     int lost;
     int short_credits;
-    int pair;
-    longint granted_before [ALL_PAIRS];
+    int pending_at_reset [ALL_PAIRS];
+    int none [ALL_PAIRS];
 
     g = 1;
     start_pairs(2, 16, 4);
@@ -3034,7 +3059,13 @@ module cbfc_tb;
       waited++;
     end
     lost = peer_pending_credits(g);
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      pending_at_reset[pair] = pair / GROUP_PAIRS == g ? peer_pending[pair] : 0;
+      none[pair] = 0;
+    end
     note($sformatf("%0d credits pending at the peer", lost));
+    if (lost == 0)
+      fail("rx_reset_loss", "no credits pending at the peer when its core was reset");
     reset_peer_core(g);
     wait_cycles(RESET_SETTLE + TOP_CLEAR + READY_SLACK);
     peer_in_reset[g] = 0;
@@ -3048,38 +3079,67 @@ module cbfc_tb;
     peer_resync_interval = 64;
     wait_cycles(800);
 
-    // every credit accounted for
-    note("drain");
+    // the credits pending at the peer are lost, no more, and every other credit is accounted for
+    note("drain after the one-sided reset");
     drain();
     short_credits = 0;
-    for (pair = g * GROUP_PAIRS; pair < (g + 1) * GROUP_PAIRS; pair++) begin
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
       short_credits += cbfc_ref_model::limit[pair] - cbfc_ref_model::counter[pair];
-      expect_equal("rx_reset_whole", cbfc_ref_model::counter[pair], cbfc_ref_model::limit[pair],
-                   $sformatf("counter of pair %0d after the bring-up", pair));
+      expect_equal("rx_reset_loss", cbfc_ref_model::limit[pair] - cbfc_ref_model::counter[pair], pending_at_reset[pair],
+                   $sformatf("credits short on pair %0d after the one-sided reset", pair));
     end
     $display("FIGURE rx_reset_credits_short %0d", short_credits);
-    expect_equal("rx_reset_lost", short_credits, lost, "credits short against those pending at the peer's reset");
+    expect_equal("rx_reset_loss", short_credits, lost, "credits short against those pending at the peer's reset");
+    grants_without_returns("rx_reset_loss_grants", g, pending_at_reset);
 
-    // grants up to the limit with no returns, the groups whose peer ran on as reference
-    note("grants at the limit");
+    // recovery: both blocks reset together, then brought up with the limits written at once
+    note("core reset of the block and its peers");
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(400);
+    traffic_on = 0;
+    releases_on = 0;
+    drive_core_rst_n = 0;
+    for (int h = 0; h < GROUPS; h++) begin
+      reset_peer_core(h);
+      reset_peer_group(h);
+      request_pairs[h].delete();
+      release_pairs[h].delete();
+    end
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    for (int pair = 0; pair < ALL_PAIRS; pair++)
+      credits_lost[pair] = 0;
+    wait_ready();
+    peer_resync_interval = 4;
+    for (int h = 0; h < GROUPS; h++) begin
+      peer_in_reset[h] = 0;
+      peer_resync_due[h] = cycle;
+    end
+
+    note("restart confirmation at both blocks");
     for (int h = 0; h < GROUPS; h++)
-      peer_group_on[h] = 0;
+      confirm_restarts(h);
     for (int h = 0; h < GROUPS; h++)
-      foreach (request_pairs[h][n]) begin
-        pair = request_pairs[h][n];
-        granted_before[pair] = granted_total[pair];
-        request(pair, limit_written[pair] + 4);
-      end
-    wait_cycles(1200);
-    for (int h = 0; h < GROUPS; h++)
-      foreach (request_pairs[h][n]) begin
-        pair = request_pairs[h][n];
-        expect_equal(h == g ? "rx_reset_full_limit" : "full_limit", granted_total[pair] - granted_before[pair],
-                     limit_written[pair], $sformatf("grants of pair %0d without returns", pair));
-      end
-    for (int h = 0; h < GROUPS; h++)
-      peer_group_on[h] = 1;
+      peer_hold[h] = 0;
+    peer_resync_interval = 64;
+    restart_procedure(1);
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(800);
+
+    // whole again on every pair
+    note("drain after the recovery");
     drain();
+    short_credits = 0;
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      short_credits += cbfc_ref_model::limit[pair] - cbfc_ref_model::counter[pair];
+      expect_equal("rx_reset_whole", cbfc_ref_model::counter[pair], cbfc_ref_model::limit[pair],
+                   $sformatf("counter of pair %0d after the recovery", pair));
+    end
+    $display("FIGURE rx_reset_credits_short_after_recovery %0d", short_credits);
+    grants_without_returns("rx_reset_full_limit", g, none);
     void'(active_links(4, links));
     settle_statistics(links, 2);
   endtask
