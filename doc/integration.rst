@@ -311,17 +311,57 @@ software never sets a CONTROL bit on a running link.
 Credits lost by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The credits that the reset side had freed and not yet returned (its pending
-counts), and any of its headers that reach the peer after its restart, are lost
-to the peer's counters. No resync returns them, because both words restart from
-the same count (*Madtom-CBFC Specification*, section Restart). Each pair of the
-link then holds fewer credits at the peer than its limit, and the peer can have
-that many fewer cells outstanding on the pair, until its own core is reset. A link
-therefore gets all its credits back only when both blocks are reset and brought
-up together, and step 5 then writes the limits at once.
+A core reset of one block alone loses credits for good. The credits that the
+reset side had freed and not yet returned (its pending counts), and any of its
+headers that reach the peer after its restart, are lost to the peer's
+counters. No resync returns them, because both words restart from the same
+count (*Madtom-CBFC Specification*, section Restart). After the procedure above
+each pair of the link holds that many credits fewer at the peer than its
+limit, and the peer can have that many fewer cells outstanding on the pair.
+Every other credit is kept. The loss stays until the peer's own core is reset.
+
+Bringing a link back whole
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software gives a link all its credits back by resetting the cores of both
+blocks together, so that every counter is rebuilt from its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - Step
+     - Block
+     - Action
+   * - 1
+     - both
+     - Stop requests and releases on the link, then assert ``core_rst_n`` of
+       both blocks so that the two resets overlap. The cells in the receive
+       buffers and the pending credits of both blocks are dropped.
+   * - 2
+     - both
+     - Read STATUS until it reads 1, and set a short RESYNC_INTERVAL.
+   * - 3
+     - both
+     - Confirm the other block's restarts as in step 3 above, for every link
+       of the group. Each block is then the peer of the other.
+   * - 4
+     - both
+     - Write 0 to the group's CONTROL bit once the other block has confirmed
+       this block's restarts.
+   * - 5
+     - both
+     - Write the limits at once, because both buffers are empty, and write
+       RESYNC_INTERVAL back.
+
+A core reset of a block resets every group, so every link of the block is
+reset this way or brought up by the procedure above, with its own loss.
 
 The testbench run ``rx_reset`` resets the core of the receiving peer of group 1
-in mid-traffic and follows steps 3 and 4. At commit 91ccb7d every credit is
-accounted for, and group 1 ends 4 credits short, the credits that were pending
-at the peer. Three pairs with a limit of 16 are granted 15, 15 and 14 cells
-without returns, where the other groups are granted 16.
+in mid-traffic and follows steps 3 and 4 of the first procedure. It checks that
+each pair is short by exactly the credits that were pending for it at the
+peer, and granted exactly that many fewer cells than its limit without
+returns, while every other pair is whole. The run then resets the block and
+the peers of all four groups together and follows the second procedure. Every
+counter is then at its limit, and every pair is granted exactly its limit
+without returns.
