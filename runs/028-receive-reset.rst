@@ -84,15 +84,15 @@ The run ``test=restart,then=rx_reset`` prints::
 figure                                         91ccb7d          76dd4e5
 =============================================  ===============  ===============
 runs in each level's list                      13               12
-top bench, runs passing                        12 of 13         12 of 12
-partition bench, runs passing                  12 of 13         PARTITION_BENCH
+top bench, runs passing                        rx_reset fails   12 of 12
+partition bench, runs passing                  rx_reset fails   not finished
 top bench, all runs together                   not recorded     21.9 s
 credits short after the one-sided reset        4 (check fails)  4 (as specified)
 credits short after the reset of both blocks   not run          0
 top coverage, lines / branches                 not run          99.9% / 97.2%
 top mutants, all / control                     not run          29/30, 19/20
-partition coverage, lines / branches           not run          not finished      
-partition mutants, all / control               not run          PARTITION_MUTANTS
+partition coverage, lines / branches           not run          not finished
+partition mutants, all / control               not run          not finished
 =============================================  ===============  ===============
 
 The top's mutant survivors are 12 and 109, the same as in s-top-06.
