@@ -311,7 +311,7 @@ software never sets a CONTROL bit on a running link.
 Credits lost by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset of one block alone loses credits for good. The credits that the
+A core reset of one block alone loses credits. The credits that the
 reset side had freed and not yet returned (its pending counts), and any of its
 headers that reach the peer after its restart, are lost to the peer's
 counters. No resync returns them, because both words restart from the same
