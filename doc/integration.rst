@@ -318,7 +318,7 @@ counters. No resync returns them, because both words restart from the same
 count (*Madtom-CBFC Specification*, section Restart). After the procedure above
 each pair of the link holds that many credits fewer at the peer than its
 limit, and the peer can have that many fewer cells outstanding on the pair.
-Every other credit is kept. The loss stays until the peer's own core is reset.
+Every other credit is kept. The loss stays until the link is reset as below.
 
 Bringing a link back whole
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
