@@ -85,8 +85,9 @@ figure                                         91ccb7d          76dd4e5
 =============================================  ===============  ===============
 runs in each level's list                      13               12
 top bench, runs passing                        rx_reset fails   12 of 12
-partition bench, runs passing                  rx_reset fails   not finished
+partition bench, runs passing                  rx_reset fails   12 of 12
 top bench, all runs together                   not recorded     21.9 s
+partition bench, all runs together             not recorded     22.9 s
 credits short after the one-sided reset        4 (check fails)  4 (as specified)
 credits short after the reset of both blocks   not run          0
 top coverage, lines / branches                 not run          99.9% / 97.2%
@@ -95,7 +96,12 @@ partition coverage, lines / branches           not run          not finished
 partition mutants, all / control               not run          not finished
 =============================================  ===============  ===============
 
-The top's mutant survivors are 12 and 109, the same as in s-top-06.
+The top's mutant survivors are 12 and 109, the same as in s-top-06. The
+partition's run (``so_fn_lg``, same commit) passes its twelve bench runs with
+the same two rx_reset figures (4 and 0) and its coverage::
+
+   PASS  bench        15 of 15 items passed, 228 s
+   PASS  coverage     3 of 3 items passed, 232 s
 
 The new checks were seen to fail on a bad input. A temporary copy of the
 bench, built in the simulator outside the sign-off command, drops the peer's
