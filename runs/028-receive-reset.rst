@@ -92,16 +92,19 @@ credits short after the one-sided reset        4 (check fails)  4 (as specified)
 credits short after the reset of both blocks   not run          0
 top coverage, lines / branches                 not run          99.9% / 97.2%
 top mutants, all / control                     not run          29/30, 19/20
-partition coverage, lines / branches           not run          not finished
-partition mutants, all / control               not run          not finished
+partition coverage, lines / branches           not run          100% / 95.7%
+partition mutants, all / control               not run          26/30, 19/20
 =============================================  ===============  ===============
 
 The top's mutant survivors are 12 and 109, the same as in s-top-06. The
 partition's run (``so_fn_lg``, same commit) passes its twelve bench runs with
-the same two rx_reset figures (4 and 0) and its coverage::
+the same two rx_reset figures (4 and 0), its coverage and its mutants::
 
    PASS  bench        15 of 15 items passed, 228 s
    PASS  coverage     3 of 3 items passed, 232 s
+   PASS  mutants      2 of 2 items passed, 518 s
+
+The partition's survivors are 7, 9, 19, 29 and 91, the same as in s08.
 
 The new checks were seen to fail on a bad input. A temporary copy of the
 bench, built in the simulator outside the sign-off command, drops the peer's
