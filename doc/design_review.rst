@@ -181,3 +181,95 @@ the placed design to the floorplan and scan targets.
      - The AXI channel logic is reset by ``axi_rst_n`` alone. A response already
        offered is held, and any other accepted transfer completes with SLVERR.
      - ``+test=core_reset``, ``+test=axi_reset``
+
+Review of the changed architecture
+==================================
+
+The cell bus lanes through the partitions, the outlines of RTL freeze and the
+top's clock tree changed the architecture after the first review. They were
+reviewed in the same way, against the requirements, the plan and the run
+records. Rows T1 to T7 give the findings. Figures name their layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The clock budget put the top's registers and the partitions' clock
+       pins in one 40 ps window ending at 345 ps, while each partition
+       register follows its pin by 169 to 240 ps, so with every budget met the
+       skew across the hierarchy is at least 150 ps. As built (top-eco-23 with
+       lg-018) the partitions' registers arrived from 441.3 ps and the top's up
+       to 570.9 ps: 129.6 ps against 100 ps. The top's balance step left the
+       partition pins out.
+     - serious
+     - The top's balance step takes each partition's clock pin as a group whose
+       arrival is the pin plus the mean of the shortest and longest insertion
+       in its slow view, and delays it until that lies within half a step of
+       the top's mean less 25 ps. The row counters' gates lost one buffer, so
+       that the top's latest registers stay under 595 ps on sign-off's
+       parasitics. On top-eco-31 with lg-019 the skew across the hierarchy is
+       88.2 ps and the insertion 490.6 to 578.7 ps (runs/024).
+     - clock tree script across the hierarchy; flat timing at FF
+   * - T2
+     - All lanes switch on one edge from equal drivers over equal spans, and
+       sign-off counts the coupling between lanes once. With every coupling
+       capacitor counted twice, 850 of 7,710 lane loads were over 70 ps at SS
+       (worst 106.9 ps) on top-eco-23, on every kind of span; setup through the
+       lanes held at +149.4 ps. One lane of top-040 had another net beside it
+       for 97 um and read 80 ps with its coupling counted once.
+     - serious
+     - The M6 tracks beside every lane are now closed to other nets along its
+       spans, which removes the second case. The first stays open: halving
+       the spans needs a second repeater in each partition, an RTL and
+       floorplan change at both levels, and lanes with two free tracks between
+       them would take 1,155 of a row's 1,417 M6 tracks beside the clock band
+       and the via stacks. Neither was tried. The miss stands in the pending
+       list as ``lane_coupling``.
+     - ``make lane-coupling`` (runs/025)
+   * - T3
+     - The partition's timing model carries the grade derates on its checks
+       but none on its arcs from the clock pin and through the lanes, which
+       take the top's data cell derate. At FF flat timing gives the partition's
+       clock insertion the clock cells' aging derate, so all 352 top registers
+       fed by partition outputs read 2.7 to 4.4 ps more hold slack with the
+       model than flat. The lanes read up to 3.5 ps more setup slack at SS, and
+       the input hold checks up to 1.2 ps more at FF (top-eco-23 with lg-018).
+     - serious
+     - The top's constraints derate the partition's library cell per corner:
+       at SS 4% more late derate on its arcs, at FF 0.92 early and 1.08 late
+       on its arcs and 1.02 on its checks. No boundary register path then
+       reads more slack with the model than flat, except input setup at SS
+       within 0.6 ps. *Madtom-CBFC Integration Notes* give the derates.
+     - ``make model-vs-flat`` (runs/026)
+   * - T4
+     - The plan gave the partition 336 rows; its core, 1.08 um inside the
+       outline at top and bottom, holds 328.
+     - minor
+     - The plan gives 328 rows.
+     - floorplan check
+   * - T5
+     - Routed utilization had two definitions and figures (57.5% in the plan,
+       58.5% in the README), and the record of s08 named lg-017 where its
+       figures are lg-018's.
+     - minor
+     - One definition in the plan, the figures of s08 (lg-018), and the
+       record corrected.
+     - run record s08
+   * - T6
+     - The plan put the valid bit in the south row, the RTL puts it and its
+       copy on lanes 768 and 769 of the north row.
+     - minor
+     - The plan follows the RTL.
+     - ``+test=cellbus``
+   * - T7
+     - The track figures of the cell bus and floorplan sections were those of
+       the 137 x 68.04 um outline.
+     - minor
+     - Recomputed for 192.24 x 90.72 um.
+     - none (text)
