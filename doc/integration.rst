@@ -205,9 +205,9 @@ setup and hold checks carry these derates. Its arcs, from ``core_clk`` to
 each output and through each cell bus lane, are written without derates and
 take the top's cell derate. An arc from ``core_clk`` is mostly the
 partition's clock insertion (103 to 112 ps at FF of about 190 ps), which
-flat timing derates as clock cells. The grade script therefore sets these
-derates on the partition's library cell, which it finds by name once the
-model is read:
+flat timing derates as clock cells. The top's constraints therefore set
+these derates on the partition's library cell, which they find by name once
+the model is read (``partition_model.tcl``, read after ``grade.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,11 @@ model is read:
      - hold checks at the partition's inputs up to 1.2 ps smaller than in
        flat timing
 
-A top timed with the model must read ``grade.tcl`` after the model. With
+A top timed with the model must read ``partition_model.tcl`` after
+``grade.tcl`` and after the model. In a session that loads both corners, as
+the router's repair stages do, the fast corner's late derate replaces the slow
+one's, so those stages read the partition's arcs at SS with 1.09 in place of
+1.13; sign-off and every single-corner session read 1.13. With
 these derates, no register path across a partition's boundary has more
 slack with the model than in flat timing, except for setup at SS at the
 inputs, within 0.6 ps. ``make model-vs-flat`` checks this against a

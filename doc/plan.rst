@@ -688,14 +688,29 @@ and at least 95% of the trunk wire must lie on them.
      - Insertion delay
      - Skew
    * - Partition, clock pin to flops
-     - 250 ps
-     - 60 ps
-   * - Top, ``core_clk`` port to partition pins and top flops
-     - 345 ps
-     - 40 ps
+     - 169 to 240 ps in the slow view
+     - 67.1 ps
+   * - Top, ``core_clk`` port to top flops
+     - 490.6 to 578.7 ps
+     - 88.2 ps
+   * - Top, ``core_clk`` port to partition pins
+     - set by the balance step, see below
+     - not a register skew
    * - Whole die
-     - 595 ps
-     - 100 ps
+     - at most 595 ps, 578.7 ps built
+     - at most 100 ps, 88.2 ps built
+
+The figures are those of top-eco-31 with lg-019 from the clock tree script,
+on sign-off's parasitics. The first plan gave the partition pins and the
+top's flops one window of 40 ps ending at 345 ps. Since every partition
+register follows its pin by 169 to 240 ps, that budget could not meet 100 ps
+across the hierarchy, and the top's tree is deeper than its own spread needs
+because its taps must reach the partitions' registers. The partition pins are
+therefore not budgeted on their own. The top's balance step treats each leaf
+net of the partition pins as a group of registers whose arrival is the pins'
+arrival plus the mean of the view's shortest and longest insertion, and
+delays it to 25 ps ahead of the top's mean. The lead covers the derate that
+flat timing gives the partition's own tree, which the view leaves out.
 
 The gated ``axi_clk`` subtree is balanced with ``core_clk``, because the AXI
 logic exchanges data with the core logic at each AXI edge.

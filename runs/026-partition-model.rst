@@ -48,8 +48,11 @@ raised setup at the inputs to 1.2 ps, so the views were left as they are.
 Fix
 ---
 
-The grade script sets derates on the partition's library cell, once the
-model is read (commit b62e1ec): at SS 4% more late derate on its cell delays
+The top's constraints set derates on the partition's library cell, once the
+model is read (commit b62e1ec in the grade script; later in
+``partition_model.tcl``, a file that only the top's constraints read, so that
+the partition's own constraints and layout stay as they were): at SS 4% more
+late derate on its cell delays
 (1.13), at FF the clock cells' 0.92 early and 1.08 late, and at FF 1.02 early
 on its checks, which raises every hold check at its inputs by 2%. Flat
 timing has no such library cell, so it is unchanged. The integration notes
