@@ -226,14 +226,17 @@ clean-%:
 .SECONDARY:
 
 # pictures of the routed levels, about 1000 pixels wide
-image-%: $(BUILD)/%/5_final.png ;
+image-%: $(BUILD)/%/final.png ;
 
 # the layout pictures in doc/images, scaled for the README; run by hand after a layout changes, and committed
 .PHONY: doc-images
 doc-images: image-$(PARTITION) image-$(TOP)
-	convert $(BUILD)/$(TOP)/5_final.png -resize 800x -colors 256 doc/images/$(TOP).png
-	convert $(BUILD)/$(PARTITION)/5_final.png -resize 600x -colors 256 doc/images/$(PARTITION).png
-$(BUILD)/%/5_final.png: $(BUILD)/%/5_final.def flow/save_image.tcl
+	convert $(BUILD)/$(TOP)/final.png -resize 800x -colors 256 doc/images/$(TOP).png
+	convert $(BUILD)/$(PARTITION)/final.png -resize 600x -colors 256 doc/images/$(PARTITION).png
+
+# each level's picture from the stage that is signed off
+$(BUILD)/%/final.png: $(BUILD)/%/$$(FINAL_$$*).def flow/save_image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)
+	  openroad -no_splash -threads 2 -exit flow/save_image.tcl > $(BUILD)/$*/logs/image.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/logs/image.log; false)
 include handoff.mk
