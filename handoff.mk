@@ -155,7 +155,7 @@ $(HANDOFF)/$(TOP)/$(TOP).lef: $(call final_stage,$(TOP)).odb flow/write_top_abst
 $(BUILD)/$(TOP)/handoff/sdc/$(TOP)_func.sdc: $(SDC_FILES_$(TOP))
 	mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
-	cp constraints/grade.tcl $(@D)/grade.tcl
+	cp constraints/grade.tcl constraints/partition_model.tcl $(@D)/
 
 define top_timing_view
 $(HANDOFF)/$(TOP)/$(TOP)_$(1).lib: $(call final_stage,$(TOP)).odb $(BUILD)/$(TOP)/handoff/$(TOP).spef \
