@@ -111,3 +111,27 @@ derates apply there too. The fix was not run through sign-off's own timing
 checks, whose ``sdc`` check judges derates on instances, since no layout of
 this working copy was built. The top's hold repair will see the
 partition's outputs up to 5.7 ps worse at FF than before.
+
+On the signed-off layouts
+-------------------------
+
+``make model-vs-flat`` on top-eco-31 with lg-019 (commit 7a93a12 for the
+check, the layouts of commit 2cc3b62), with the derates in the top's own
+constraints file::
+
+  model against flat: slow inputs worst model 286.1 ps, worst flat 284.9 ps, largest difference +1.3 ps
+  model against flat: slow outputs worst model 354.3 ps, worst flat 371.2 ps, largest difference -15.6 ps
+  model against flat: slow lanes worst model 218.5 ps, worst flat 226.4 ps, largest difference -4.8 ps
+  model against flat: fast inputs worst model 30.9 ps, worst flat 33.6 ps, largest difference -2.3 ps
+  model against flat: fast outputs worst model 21.2 ps, worst flat 23.2 ps, largest difference -1.4 ps
+  model against flat: fast lanes worst model 156.6 ps, worst flat 160.2 ps, largest difference -3.5 ps
+  model against flat: FAIL: model slack above flat slack, or paths found at one level only
+
+Hold at FF and the outputs and lanes at SS read less slack with the model than
+flat on every endpoint. Setup at the partition's inputs at SS reads 1.2 to
+1.3 ps more with the model on 500 of 504 pins, against the tolerance of 1.0 ps
+(0.6 ps on the layouts of commit 0cf738d). The slack there is 285 ps or more.
+A 1% late derate on the partition cell's checks at SS would cover it. It was
+not made, because a change of the top's constraints rebuilds the top's layout,
+which had by then gone into its whole sign-off run; the miss stands in the
+pending list as ``model_vs_flat``.
