@@ -115,7 +115,7 @@ partition's outputs up to 5.7 ps worse at FF than before.
 On the signed-off layouts
 -------------------------
 
-``make model-vs-flat`` on top-eco-31 with lg-019 (commit 7a93a12 for the
+``make model-vs-flat`` on top-eco-31 with lg-019 (commit 9c120d1 for the
 check, the layouts of commit 2cc3b62), with the derates in the top's own
 constraints file::
 

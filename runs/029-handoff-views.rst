@@ -3,7 +3,7 @@ Hand-off views of both levels
 
 ``make handoff`` wrote the views of lg-019 and top-eco-31 into
 ``build/handoff/cbfc_link_group`` and ``build/handoff/cbfc_top`` at commit
-7a93a12 with the fix of the next commit (the top's view constraints read the
+7a93a12 with the fix of commit d4739a9 (the top's view constraints read the
 partition model derates). It ran at two jobs of two threads and took 18 min 26 s.
 
 Each level has 20 files:
