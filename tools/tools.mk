@@ -15,6 +15,9 @@ else
 RUN_STAGE = $(ROUTER_TOOL) -no_splash -threads $(NUM_THREADS) -exit
 endif
 
+# the partition's early views, outside the stage checks at one thread
+RUN_VIEW = $(ROUTER_TOOL) -no_splash -threads 1 -exit
+
 # extraction of a written layout by OpenROAD's extractor on its DEF, as sign-off extracts it; laypnr's own
 # extraction in the routing session cuts long wires at every routing cell and spreads their capacitance, and
 # read up to 27 ps less transition than sign-off at the far end of long nets
