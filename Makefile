@@ -32,7 +32,7 @@ $(foreach corner,$(CORNER_NAMES),$(eval MACRO_LIBS_$(PARTITION)_$(corner) := $(R
 $(foreach corner,$(CORNER_NAMES),$(eval MACRO_LIBS_$(TOP)_$(corner) := $(RAM_LIB) $(VIEWS)/$(PARTITION)_$(corner).lib))
 MACRO_GDS_$(TOP) := $(BUILD)/$(PARTITION)/5_final.gds
 
-.PHONY: all ci ci-flow equivalence synth-% floorplan-% place-% cts-% route-% final-% eco-% gds-% views check-floorplan-% \
+.PHONY: all ci ci-flow early-views equivalence synth-% floorplan-% place-% cts-% route-% final-% eco-% gds-% views check-floorplan-% \
         image-% clean-% FORCE
 .SECONDEXPANSION:
 
@@ -191,6 +191,7 @@ $(VIEWS)/stamps/lef: $(BUILD)/$(PARTITION)/5_final.odb flow/write_abstract.tcl f
 	$(call write_stamp,$(call stage_env,$(PARTITION)))
 
 $(VIEWS)/$(PARTITION).lef: $(VIEWS)/stamps/lef
+	rm -f $(EARLY_VIEWS)/lef
 	$(call stage_env,$(PARTITION)) VIEWS_DIR=$(@D) $(RUN_STAGE) flow/write_abstract.tcl \
 	  > $(BUILD)/$(PARTITION)/logs/view_lef.log 2>&1 || (tail -20 $(BUILD)/$(PARTITION)/logs/view_lef.log; false)
 
@@ -204,9 +205,35 @@ $(VIEWS)/stamps/%: $(BUILD)/$(PARTITION)/5_final.odb $(BUILD)/$(PARTITION)/5_fin
 	$(call write_stamp,$(call stage_env,$(PARTITION)) CORNER=$*)
 
 $(VIEWS)/$(PARTITION)_%.lib: $(VIEWS)/stamps/%
+	rm -f $(EARLY_VIEWS)/$*
 	$(call stage_env,$(PARTITION)) CORNER=$* SDC_FILE=$(VIEWS)/sdc/$(PARTITION)_func.sdc VIEWS_DIR=$(@D) \
 	  $(RUN_STAGE) flow/write_timing_view.tcl > $(BUILD)/$(PARTITION)/logs/view_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(PARTITION)/logs/view_$*.log; false)
+
+# early views of the placed partition, for the top's early sign-off before the partition is routed. They have
+# ideal clocks and parasitics estimated from placement, and are written where the top's sign-off configuration
+# reads the views. A file in views/early names each view that is early. Writing them drops the stamps of the
+# routed views, and writing a routed view drops its early name, so make always writes the routed views again
+# before a layout stage or a whole sign-off reads them
+EARLY_VIEWS := $(VIEWS)/early
+early_view_env = $(call stage_env,$(PARTITION)) VIEW_STAGE=2_place VIEWS_DIR=$(VIEWS)
+early-views: $(EARLY_VIEWS)/lef $(foreach corner,$(CORNER_NAMES),$(EARLY_VIEWS)/$(corner)) ;
+
+$(EARLY_VIEWS)/lef: $(BUILD)/$(PARTITION)/2_place.odb flow/write_abstract.tcl flow/common.tcl flow/$(TOP)_settings.tcl \
+    flow/$(PARTITION)_settings.tcl
+	mkdir -p $(@D)
+	rm -f $(VIEWS)/stamps/lef
+	$(early_view_env) $(RUN_VIEW) flow/write_abstract.tcl > $(BUILD)/$(PARTITION)/logs/early_view_lef.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(PARTITION)/logs/early_view_lef.log; false)
+	echo "$(PARTITION).lef is an early view, from 2_place" > $@
+
+$(EARLY_VIEWS)/%: $(BUILD)/$(PARTITION)/2_place.odb flow/write_timing_view.tcl flow/common.tcl \
+    flow/$(PARTITION)_settings.tcl $(VIEWS)/sdc/$(PARTITION)_func.sdc
+	mkdir -p $(@D)
+	rm -f $(VIEWS)/stamps/$*
+	$(early_view_env) CORNER=$* SDC_FILE=$(VIEWS)/sdc/$(PARTITION)_func.sdc $(RUN_VIEW) flow/write_timing_view.tcl \
+	  > $(BUILD)/$(PARTITION)/logs/early_view_$*.log 2>&1 || (tail -20 $(BUILD)/$(PARTITION)/logs/early_view_$*.log; false)
+	echo "$(PARTITION)_$*.lib is an early view, from 2_place with estimated parasitics" > $@
 
 # floorplan and scan targets
 check-floorplan-%: $(BUILD)/%/2_place.def

@@ -9,21 +9,27 @@ CHECK_LEVELS := $(PARTITION) $(TOP)
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/bench
 
-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$*-function
+# sign-off lists a level's synthesized netlist among its inputs when it is there, so that the function run waits
+# for synthesis to finish writing it
+FUNCTION_JOBS_$(PARTITION) ?= $(SIGNOFF_JOBS)
+FUNCTION_JOBS_$(TOP) ?= $(SIGNOFF_JOBS)
+$(addprefix function-,$(CHECK_LEVELS)): function-%: | $(BUILD)/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml -j $(FUNCTION_JOBS_$*) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$*-function
 
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
 
-# constraints and taps before routing: the placed partition, the top's synthesized netlist
+# constraints and taps before routing: the placed partition, and the top's synthesized netlist with the early views
+# of the placed partition
+EARLY_JOBS ?= $(SIGNOFF_JOBS)
 early-$(PARTITION): $(BUILD)/$(PARTITION)/2_place.def
-	$(SIGNOFF) run signoff/$(PARTITION).toml --early $< --out $(BUILD)/ci/$(PARTITION)-early
+	$(SIGNOFF) run signoff/$(PARTITION).toml --early $< -j $(EARLY_JOBS) --out $(BUILD)/ci/$(PARTITION)-early
 
-early-$(TOP): $(BUILD)/$(TOP)/synth.v views
-	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/ci/$(TOP)-early
+early-$(TOP): $(BUILD)/$(TOP)/synth.v early-views
+	$(SIGNOFF) run signoff/$(TOP).toml --early $< -j $(EARLY_JOBS) --out $(BUILD)/ci/$(TOP)-early
 
-CI_TARGETS += $(addprefix function-,$(CHECK_LEVELS)) early-$(PARTITION)
+CI_TARGETS += $(addprefix function-,$(CHECK_LEVELS)) $(addprefix early-,$(CHECK_LEVELS))
 
 # own checks on the routed levels: the partition as routed, the top after its hold repair
 FINAL_$(PARTITION) := 5_final

@@ -1,5 +1,6 @@
 source flow/common.tcl
-read_stage $results/5_final.odb
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "5_final"}]
+read_stage $results/$view_stage.odb
 set views $::env(VIEWS_DIR)
 
 # m1 to m5 closed over the die, m6 left to the top but for the clock band, mirrored copies allowed
