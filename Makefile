@@ -44,20 +44,18 @@ all: $(foreach level,$(LEVELS),final-$(level) gds-$(level) image-$(level)) views
 # the bench and early sign-off targets join CI_TARGETS where they are defined
 CI_TARGETS += check-floorplan-$(PARTITION) equivalence
 
-# the parts run side by side on CI_CORES cores: half for the top's function run, a quarter for the partition's,
-# and the rest as jobs of one thread each for the layout, its checks and the early runs. make runs the two function
-# runs and those jobs at once, so the pinned counts never add up to more than CI_CORES. The layout's own count is
-# fixed, so that the placement repeats exactly whatever CI_CORES is. The partition is placed once, under the stage
-# checks, and every check of its layout reads that one
+# the parts run two at a time on CI_CORES cores, each pinned to at most half of them. The top's function run, the
+# longest, starts first, and beside it the layout, its checks and the early runs go in turn, then the partition's
+# function run. The layout's own thread count is fixed, so that the placement repeats exactly whatever CI_CORES is.
+# The partition is placed once, under the stage checks, and every check of its layout reads that one
 CI_CORES ?= 4
-CI_FUNCTION_JOBS_$(TOP) = $(shell expr $(CI_CORES) / 2)
-CI_FUNCTION_JOBS_$(PARTITION) = $(shell expr $(CI_CORES) / 4)
-CI_LAYOUT_JOBS = $(shell expr $(CI_CORES) - $(CI_CORES) / 2 - $(CI_CORES) / 4)
+CI_HALF = $(shell expr $(CI_CORES) / 2)
 ci:
-	@test $(CI_CORES) -ge 4 || (echo "ci: CI_CORES must be 4 or more"; false)
+	@test $(CI_CORES) -ge 2 || (echo "ci: CI_CORES must be 2 or more"; false)
 	rm -f $(BUILD)/$(PARTITION)/1_floorplan.odb $(BUILD)/$(PARTITION)/2_place.odb
-	$(MAKE) -j $(shell expr 2 + $(CI_LAYOUT_JOBS)) CI_FLOW=1 NUM_THREADS=1 EARLY_JOBS=1 \
-	  $(foreach level,$(LEVELS),FUNCTION_JOBS_$(level)=$(CI_FUNCTION_JOBS_$(level))) $(CI_TARGETS)
+	$(MAKE) -j 2 CI_FLOW=1 NUM_THREADS=1 EARLY_JOBS=$(CI_HALF) \
+	  $(foreach level,$(LEVELS),FUNCTION_JOBS_$(level)=$(CI_HALF)) \
+	  function-$(TOP) $(filter-out function-%,$(CI_TARGETS)) function-$(PARTITION)
 
 ci-flow:
 	rm -f $(BUILD)/$(PARTITION)/1_floorplan.odb $(BUILD)/$(PARTITION)/2_place.odb
