@@ -53,9 +53,14 @@ CI_HALF = $(shell expr $(CI_CORES) / 2)
 ci:
 	@test $(CI_CORES) -ge 2 || (echo "ci: CI_CORES must be 2 or more"; false)
 	rm -f $(BUILD)/$(PARTITION)/1_floorplan.odb $(BUILD)/$(PARTITION)/2_place.odb
-	$(MAKE) -j 2 CI_FLOW=1 NUM_THREADS=1 EARLY_JOBS=$(CI_HALF) \
-	  $(foreach level,$(LEVELS),FUNCTION_JOBS_$(level)=$(CI_HALF)) \
-	  function-$(TOP) $(filter-out function-%,$(CI_TARGETS)) function-$(PARTITION)
+	$(MAKE) -j 2 CI_FLOW=1 CI_SEQUENCE=1 NUM_THREADS=1 EARLY_JOBS=$(CI_HALF) \
+	  $(foreach level,$(LEVELS),FUNCTION_JOBS_$(level)=$(CI_HALF)) $(CI_TARGETS)
+
+# make does not keep to the order of its goals once a job waits, so the partition's function run is held back
+# by prerequisites
+ifeq ($(CI_SEQUENCE),1)
+function-$(PARTITION): | $(filter-out function-%,$(CI_TARGETS))
+endif
 
 ci-flow:
 	rm -f $(BUILD)/$(PARTITION)/1_floorplan.odb $(BUILD)/$(PARTITION)/2_place.odb
