@@ -52,7 +52,6 @@ CI_CORES ?= 4
 CI_HALF = $(shell expr $(CI_CORES) / 2)
 ci:
 	@test $(CI_CORES) -ge 2 || (echo "ci: CI_CORES must be 2 or more"; false)
-	rm -f $(BUILD)/$(PARTITION)/1_floorplan.odb $(BUILD)/$(PARTITION)/2_place.odb
 	$(MAKE) -j 2 CI_FLOW=1 CI_SEQUENCE=1 NUM_THREADS=1 EARLY_JOBS=$(CI_HALF) \
 	  $(foreach level,$(LEVELS),FUNCTION_JOBS_$(level)=$(CI_HALF)) $(CI_TARGETS)
 
@@ -62,8 +61,10 @@ ifeq ($(CI_SEQUENCE),1)
 function-$(PARTITION): | $(filter-out function-%,$(CI_TARGETS))
 endif
 
+# a placement is kept only when it was made under the stage checks from the same inputs, since the stamps hold
+# CI_FLOW, so nothing is removed beforehand. Removing the databases made make redo the floorplan but leave the
+# placement missing, because its DEF and netlist were still newer than its stamp
 ci-flow:
-	rm -f $(BUILD)/$(PARTITION)/1_floorplan.odb $(BUILD)/$(PARTITION)/2_place.odb
 	$(MAKE) CI_FLOW=1 check-floorplan-$(PARTITION) equivalence
 
 synth-%: $(BUILD)/%/synth.v ;
