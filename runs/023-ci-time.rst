@@ -81,6 +81,13 @@ splits take the same time at four cores, and the one kept has the simpler
 bound. Sign-off's runs go above their ``-j`` for short spells: sampled every
 15 s, the run's own processes used 3.4 cores on average and up to 5.2.
 
+A second clean ``make ci`` at commit c93fac3, which differs only in
+removing nothing before the run, passed in 1849 s (30.8 minutes). Its top's
+function run took 1015 s against 1712 s in the run above, and the
+partition's 909 s, which then set the end behind the layout and early runs
+(573 s for the partition's early run, 134 s for the top's). The spread comes
+from the other work on the machine.
+
 At four cores the processor time alone needs about 27 minutes. ``.ci/run``
 gives eight cores, which puts each function run and each early run at
 ``-j 4`` (the function runs took 1150 s and 542 s alone at ``-j 4``
