@@ -32,7 +32,7 @@ $(foreach corner,$(CORNER_NAMES),$(eval MACRO_LIBS_$(PARTITION)_$(corner) := $(R
 $(foreach corner,$(CORNER_NAMES),$(eval MACRO_LIBS_$(TOP)_$(corner) := $(RAM_LIB) $(VIEWS)/$(PARTITION)_$(corner).lib))
 MACRO_GDS_$(TOP) := $(BUILD)/$(PARTITION)/5_final.gds
 
-.PHONY: all ci ci-flow equivalence synth-% floorplan-% place-% cts-% route-% final-% eco-% gds-% views check-floorplan-% \
+.PHONY: all ci ci-flow early-views equivalence synth-% floorplan-% place-% cts-% route-% final-% eco-% gds-% views check-floorplan-% \
         image-% clean-% FORCE
 .SECONDEXPANSION:
 
@@ -41,15 +41,31 @@ all: $(foreach level,$(LEVELS),final-$(level) gds-$(level) image-$(level)) views
 	$(MAKE) eco-$(TOP)
 
 # ci: the partition through placement under the stage checks, its floorplan and scan targets, and its equivalence;
-# the test bench and model targets join CI_TARGETS where they are defined
-CI_TARGETS += ci-flow
-ci: $(CI_TARGETS)
+# the bench and early sign-off targets join CI_TARGETS where they are defined
+CI_TARGETS += check-floorplan-$(PARTITION) equivalence
 
+# the parts run two at a time on CI_CORES cores, each pinned to at most half of them. The top's function run, the
+# longest, starts first, and beside it the layout, its checks and the early runs go in turn, then the partition's
+# function run. The layout's own thread count is fixed, so that the placement repeats exactly whatever CI_CORES is.
+# The partition is placed once, under the stage checks, and every check of its layout reads that one
+CI_CORES ?= 4
+CI_HALF = $(shell expr $(CI_CORES) / 2)
+ci:
+	@test $(CI_CORES) -ge 2 || (echo "ci: CI_CORES must be 2 or more"; false)
+	$(MAKE) -j 2 CI_FLOW=1 CI_SEQUENCE=1 NUM_THREADS=1 EARLY_JOBS=$(CI_HALF) \
+	  $(foreach level,$(LEVELS),FUNCTION_JOBS_$(level)=$(CI_HALF)) $(CI_TARGETS)
+
+# make does not keep to the order of its goals once a job waits, so the partition's function run is held back
+# by prerequisites
+ifeq ($(CI_SEQUENCE),1)
+function-$(PARTITION): | $(filter-out function-%,$(CI_TARGETS))
+endif
+
+# a placement is kept only when it was made under the stage checks from the same inputs, since the stamps hold
+# CI_FLOW, so nothing is removed beforehand. Removing the databases made make redo the floorplan but leave the
+# placement missing, because its DEF and netlist were still newer than its stamp
 ci-flow:
-	rm -f $(BUILD)/$(PARTITION)/1_floorplan.odb $(BUILD)/$(PARTITION)/2_place.odb
-	$(MAKE) CI_FLOW=1 place-$(PARTITION)
-	$(MAKE) check-floorplan-$(PARTITION)
-	$(MAKE) equivalence
+	$(MAKE) CI_FLOW=1 check-floorplan-$(PARTITION) equivalence
 
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
@@ -194,6 +210,7 @@ $(VIEWS)/stamps/lef: $(BUILD)/$(PARTITION)/5_final.odb flow/write_abstract.tcl f
 	$(call write_stamp,$(call stage_env,$(PARTITION)))
 
 $(VIEWS)/$(PARTITION).lef: $(VIEWS)/stamps/lef
+	rm -f $(EARLY_VIEWS)/lef
 	$(call stage_env,$(PARTITION)) VIEWS_DIR=$(@D) $(RUN_STAGE) flow/write_abstract.tcl \
 	  > $(BUILD)/$(PARTITION)/logs/view_lef.log 2>&1 || (tail -20 $(BUILD)/$(PARTITION)/logs/view_lef.log; false)
 
@@ -207,9 +224,35 @@ $(VIEWS)/stamps/%: $(BUILD)/$(PARTITION)/5_final.odb $(BUILD)/$(PARTITION)/5_fin
 	$(call write_stamp,$(call stage_env,$(PARTITION)) CORNER=$*)
 
 $(VIEWS)/$(PARTITION)_%.lib: $(VIEWS)/stamps/%
+	rm -f $(EARLY_VIEWS)/$*
 	$(call stage_env,$(PARTITION)) CORNER=$* SDC_FILE=$(VIEWS)/sdc/$(PARTITION)_func.sdc VIEWS_DIR=$(@D) \
 	  $(RUN_STAGE) flow/write_timing_view.tcl > $(BUILD)/$(PARTITION)/logs/view_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(PARTITION)/logs/view_$*.log; false)
+
+# early views of the placed partition, for the top's early sign-off before the partition is routed. They have
+# ideal clocks and parasitics estimated from placement, and are written where the top's sign-off configuration
+# reads the views. A file in views/early names each view that is early. Writing them drops the stamps of the
+# routed views, and writing a routed view drops its early name, so make always writes the routed views again
+# before a layout stage or a whole sign-off reads them
+EARLY_VIEWS := $(VIEWS)/early
+early_view_env = $(call stage_env,$(PARTITION)) VIEW_STAGE=2_place VIEWS_DIR=$(VIEWS)
+early-views: $(EARLY_VIEWS)/lef $(foreach corner,$(CORNER_NAMES),$(EARLY_VIEWS)/$(corner)) ;
+
+$(EARLY_VIEWS)/lef: $(BUILD)/$(PARTITION)/2_place.odb flow/write_abstract.tcl flow/common.tcl flow/$(TOP)_settings.tcl \
+    flow/$(PARTITION)_settings.tcl
+	mkdir -p $(@D)
+	rm -f $(VIEWS)/stamps/lef
+	$(early_view_env) $(RUN_VIEW) flow/write_abstract.tcl > $(BUILD)/$(PARTITION)/logs/early_view_lef.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(PARTITION)/logs/early_view_lef.log; false)
+	echo "$(PARTITION).lef is an early view, from 2_place" > $@
+
+$(EARLY_VIEWS)/%: $(BUILD)/$(PARTITION)/2_place.odb flow/write_timing_view.tcl flow/common.tcl \
+    flow/$(PARTITION)_settings.tcl $(VIEWS)/sdc/$(PARTITION)_func.sdc
+	mkdir -p $(@D)
+	rm -f $(VIEWS)/stamps/$*
+	$(early_view_env) CORNER=$* SDC_FILE=$(VIEWS)/sdc/$(PARTITION)_func.sdc $(RUN_VIEW) flow/write_timing_view.tcl \
+	  > $(BUILD)/$(PARTITION)/logs/early_view_$*.log 2>&1 || (tail -20 $(BUILD)/$(PARTITION)/logs/early_view_$*.log; false)
+	echo "$(PARTITION)_$*.lib is an early view, from 2_place with estimated parasitics" > $@
 
 # floorplan and scan targets
 check-floorplan-%: $(BUILD)/%/2_place.def
