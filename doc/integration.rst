@@ -259,7 +259,9 @@ Resets and bring-up
 The block has two synchronous, active-low resets, ``core_rst_n`` on
 ``core_clk`` and ``axi_rst_n`` on ``axi_clk``. Either can be asserted alone.
 Each takes effect D edges after its port and ends D edges after the port rises
-(*Madtom-CBFC Interface*, section Resets).
+(*Madtom-CBFC Interface*, section Resets). ``core_rst_n`` has no minimum
+width: the top holds the partitions' reset for at least 8 cycles after a
+reset begins, so a pulse of one cycle resets the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +412,20 @@ returns, while every other pair is whole. The run then resets the block and
 the peers of all four groups together and follows the second procedure. Every
 counter is then at its limit, and every pair is granted exactly its limit
 without returns.
+
+Known misses
+------------
+
+- With the coupling between cell bus lanes counted twice, as all lanes
+  switching against their neighbours would give, 536 lane loads are over
+  70 ps at SS (worst 120.8 ps), while setup through the lanes holds. Sign-off
+  counts the coupling once and passes. A chip that needs the bound should
+  budget for it, or take a later release with a second repeater in each
+  partition.
+- Setup at the partition's inputs at SS reads up to 1.3 ps more slack with
+  the partition's model than in flat timing, where the slack is 285 ps or more.
+- A core reset of the receiving side of a link alone loses the credits pending
+  there. The pair comes back whole only when both blocks are reset together,
+  as given above.
+- The SRAM and register file views are typical only, so paths through them
+  are estimates at SS and FF.
