@@ -598,9 +598,11 @@ the statistics, sequence checks and timers, and the first cell-bus stage, about
 port registers in the north channel, the distribution registers in the middle
 channel and the second cell-bus stage in the east channel.
 
-As built, the die is 469.584 x 213.840 um (2.20:1). The row channels are
-10.8 um and the column and east channels 11.664 um, and the top region is
-61.776 um wide, 3.888 um of it the strip of cell bus launch buffers.
+As built (top-042), the die is 469.152 x 213.840 um (2.19:1). The row
+channels are 10.8 um and the column and east channels 11.664 um, and the top
+region is 61.344 um wide, 3.888 um of it the strip of cell bus launch
+buffers. The region is sized from the synthesized top's cells, so it moves
+with them: it was 61.776 um at RTL freeze.
 
 Cell bus
 --------

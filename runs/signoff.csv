@@ -3,6 +3,8 @@ cbfc_link_group,bench_gcells_data_per_s,3.5554
 cbfc_link_group,bench_gcells_per_s,3.6004
 cbfc_link_group,bench_latency_resync_cycles,7
 cbfc_link_group,bench_latency_return_cycles,6
+cbfc_link_group,bench_rx_reset_credits_short,4
+cbfc_link_group,bench_rx_reset_credits_short_after_recovery,0
 cbfc_link_group,cell_area_um2,8887.33
 cbfc_link_group,core_area_um2,16871.7
 cbfc_link_group,die_area_um2,17440
@@ -19,15 +21,17 @@ cbfc_top,bench_gcells_data_per_s,3.5554
 cbfc_top,bench_gcells_per_s,3.6004
 cbfc_top,bench_latency_resync_cycles,7
 cbfc_top,bench_latency_return_cycles,6
-cbfc_top,cell_area_um2,7734.5
-cbfc_top,core_area_um2,99035.8
-cbfc_top,die_area_um2,100416
+cbfc_top,bench_rx_reset_credits_short,4
+cbfc_top,bench_rx_reset_credits_short_after_recovery,0
+cbfc_top,cell_area_um2,7778.31
+cbfc_top,core_area_um2,98944.3
+cbfc_top,die_area_um2,100323
 cbfc_top,excepted_endpoints,40
 cbfc_top,exceptions,4
-cbfc_top,hold_slack_ns,0.003223
+cbfc_top,hold_slack_ns,0.004385
 cbfc_top,period_ns,1.111
-cbfc_top,power_mw,196.908
-cbfc_top,setup_slack_ns,0.065443
-cbfc_top,synth_cells,21006
-cbfc_top,timed_endpoints,36502
-cbfc_top,wire_length_um,736196
+cbfc_top,power_mw,196.94
+cbfc_top,setup_slack_ns,0.044043
+cbfc_top,synth_cells,20976
+cbfc_top,timed_endpoints,36534
+cbfc_top,wire_length_um,716388
