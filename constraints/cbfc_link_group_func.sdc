@@ -36,7 +36,7 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 555 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# the top's cell bus, repeated at the middle of the partition
+# the top's cell bus, repeated at a third and two thirds of the partition's width
 # the bus reaches the east column's inputs about 200 ps after the mean arrival, and from its outputs the
 # second stage in the east channel needs under 100 ps with setup, so a through path may take over 200 ps
 set_input_delay {*}$outside -max 300 [get_ports cell_through_in*]

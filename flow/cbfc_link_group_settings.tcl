@@ -10,6 +10,8 @@ set tap_distance 25
 set pin_edge top
 set clock_band_height 4.32
 set through_buffer BUFx24_ASAP7_75t_L
+# cell bus repeaters near a third and two thirds of the width, which evens the six spans of a lane at about 68 um
+set through_positions {0.323 0.677}
 
 # routing layers
 set signal_layers {M2 M5}
@@ -42,6 +44,7 @@ set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_band_fanout 4
 set clock_band_buffer BUFx12_ASAP7_75t_L
 set hold_margin 12
+set through_hold_margin 4
 
 # routing
 set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2}

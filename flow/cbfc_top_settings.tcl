@@ -41,6 +41,7 @@ set wns_goal -56
 
 # cell bus
 set bus_buffer BUFx24_ASAP7_75t_L
+set bus_receiver BUFx6f_ASAP7_75t_L
 # the region is widened by the strip of cell bus launch buffers east of its srams
 set launch_strip_width 3.888
 

@@ -1,9 +1,10 @@
 set block [ord::get_db_block]
 
-# each partition repeats the bits that cross it at its middle, on pins at the height of each bit's m6 lane.
+# each partition repeats the bits that cross it at a third and two thirds of its width, on pins at the height of
+# each bit's m6 lane, and the top joins the two repeaters over the partition.
 # a strong buffer at the east edge of the west region launches each bit on its lane, a repeater in the
 # column channel takes it on between the partitions, and a buffer at the west edge of the east channel
-# takes the valid bit to its loads there, so that no span is longer than about 105 um. all of them are
+# takes each bit to its loads there, so that no span is much longer than 70 um. all of them are
 # fixed on their lanes, since the legalizer moved them up to 20 um away in a crowded region
 set column_box [lindex [[$block findRegion column] getBoundaries] 0]
 set column_x [microns [expr {([$column_box xMin] + [$column_box xMax]) / 2}]]
@@ -38,6 +39,12 @@ foreach partition [find_blocks cbfc_link_group] {
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}} {
       continue
     }
+
+    # the span between two repeaters of one partition needs no buffer of the top
+    if {[$driver getInst] eq $partition} {
+      lappend spans [[$iterm getNet] getName]
+      continue
+    }
     set load [get_pins "[$partition getName]/$name"]
     set y [pin_height $iterm]
     if {$west} {
@@ -57,8 +64,9 @@ foreach partition [find_blocks cbfc_link_group] {
   }
 }
 
-# the spans after the east partitions into the second stage; a bit with several loads gets a buffer at the
-# channel's edge, whose net repair may buffer further
+# the spans after the east partitions end on their lanes at the channel's edge, in a buffer that takes the bit
+# to its loads in the channel: a load placed 29 um off its lane pulled the span off its track (top-044). a bit with
+# several loads gets a strong one, whose net repair may buffer further
 foreach partition [find_blocks cbfc_link_group] {
   if {[microns [lindex [$partition getLocation] 0]] < $column_x} {
     continue
@@ -68,11 +76,20 @@ foreach partition [find_blocks cbfc_link_group] {
       continue
     }
     set net [$iterm getNet]
+    set chained 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $partition && [$load isInputSignal]} {
+        set chained 1
+      }
+    }
+    if {$chained} {
+      continue
+    }
     set loads [lsearch -all -inline -not [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : ""}}] ""]
-    if {[llength $loads] > 1} {
+    if {[llength $loads]} {
       set pins [lmap load $loads {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
-      set buffer [insert_buffer -buffer_cell $bus_buffer -load_pins $pins -location [list $east_x [pin_height $iterm]] \
-        -buffer_name bus_fanout -net_name bus_fanout_net]
+      set buffer [insert_buffer -buffer_cell [expr {[llength $loads] > 1 ? $bus_buffer : $bus_receiver}] -load_pins $pins \
+        -location [list $east_x [pin_height $iterm]] -buffer_name bus_fanout -net_name bus_fanout_net]
       fix_near [sta::sta_to_db_inst $buffer] $east_x [pin_height $iterm] 1
       incr fanned
     }
@@ -103,7 +120,19 @@ foreach partition [find_blocks cbfc_link_group] {
       dict set lane_tracks [expr {round(([pin_height $iterm] - $track_offset) / $track_pitch)}] 1
     }
   }
-  lappend gaps [list [expr {[tcl::mathfunc::min {*}$xs] - 2.0}] [expr {[tcl::mathfunc::max {*}$xs] + 2.0}]]
+
+  # one gap round each repeater's pins
+  set xs [lsort -real $xs]
+  set from [lindex $xs 0]
+  set last $from
+  foreach x $xs {
+    if {$x > $last + 5.0} {
+      lappend gaps [list [expr {$from - 2.0}] [expr {$last + 2.0}]]
+      set from $x
+    }
+    set last $x
+  }
+  lappend gaps [list [expr {$from - 2.0}] [expr {$last + 2.0}]]
 }
 set segments {}
 set start [expr {$launch_x + 4.0}]

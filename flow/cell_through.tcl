@@ -17,7 +17,9 @@ set row_distance [expr {$height + $row_channel_width}]
 set half_pitch [expr {$row_distance / round($row_distance / ($upper_strap_pitch / 2))}]
 
 # free heights for the lanes: off the clock band, off the straps, which lie symmetric about the band in
-# both rows, and half a micron from the edges
+# both rows, and clear of the edges, where the top's channel routes pushed a lane 0.5 um from the edge off its
+# track (top-044)
+set edge_clearance 1.5
 set keep_out [expr {$upper_strap_width / 2 + 0.15}]
 set band_centre [expr {$height / 2}]
 set closed [list [expr {$band_centre - $clock_band_height / 2 - 0.15}] [expr {$band_centre + $clock_band_height / 2 + 0.15}]]
@@ -28,18 +30,18 @@ for {set k 0} {$k < 2 * round($height / $half_pitch) + 2} {incr k} {
   }
 }
 set free {}
-set low 0.5
+set low $edge_clearance
 foreach {y0 y1} [lsort -real -stride 2 -index 0 $closed] {
   if {$y0 > $low} {
-    lappend free $low [expr {min($y0, $height - 0.5)}]
+    lappend free $low [expr {min($y0, $height - $edge_clearance)}]
   }
   set low [expr {max($low, $y1)}]
-  if {$low >= $height - 0.5} {
+  if {$low >= $height - $edge_clearance} {
     break
   }
 }
-if {$low < $height - 0.5} {
-  lappend free $low [expr {$height - 0.5}]
+if {$low < $height - $edge_clearance} {
+  lappend free $low [expr {$height - $edge_clearance}]
 }
 set free_length 0.0
 foreach {y0 y1} $free {
@@ -67,19 +69,25 @@ foreach {y0 y1} $free {
   }
 }
 
-# the bits in order from south to north, spread evenly over the free slots
+# the lanes in order from south to north, spread evenly over the free slots. each lane has a repeater at each
+# of the through positions, and bit k of the ports belongs to position k / lanes
 set inputs [lsort -dictionary [lmap port [get_ports cell_through_in*] {get_full_name $port}]]
+set repeats [llength $through_positions]
 set bits [llength $inputs]
-if {[llength $slots] < $bits} {
-  error "cell through: [llength $slots] lane slots for $bits bits"
+set lane_count [expr {$bits / $repeats}]
+if {$lane_count * $repeats != $bits} {
+  error "cell through: $bits bits for $repeats repeaters a lane"
+}
+if {[llength $slots] < $lane_count} {
+  error "cell through: [llength $slots] lane slots for $lane_count lanes"
 }
 set lanes {}
-for {set bit 0} {$bit < $bits} {incr bit} {
-  lappend lanes [lindex $slots [expr {int(($bit + 0.5) * [llength $slots] / $bits)}]]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend lanes [lindex $slots [expr {int(($lane + 0.5) * [llength $slots] / $lane_count)}]]
 }
-set spacing [expr {$free_length / $bits}]
+set spacing [expr {$free_length / $lane_count}]
 
-# pins on m5 tracks in four columns each side of the strap nearest the middle, inputs west of it
+# pins on m5 tracks in four columns each side of the strap nearest each through position, inputs west of it
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -88,17 +96,18 @@ foreach swire [[$block findNet VDD] getSWires] {
     }
   }
 }
-set through_middle [expr {[microns [$die xMax]] / 2}]
-set strap_x0 0
-set strap_x1 0
-foreach {x0 x1} $straps {
-  if {abs(($x0 + $x1) / 2 - $through_middle) < abs(($strap_x0 + $strap_x1) / 2 - $through_middle)} {
-    set strap_x0 $x0
-    set strap_x1 $x1
+set die_width [microns [$die xMax]]
+set repeat_straps {}
+foreach fraction $through_positions {
+  set target [expr {$die_width * $fraction}]
+  set best {0 0}
+  foreach {x0 x1} $straps {
+    if {abs(($x0 + $x1) / 2 - $target) < abs([tcl::mathop::+ {*}$best] / 2 - $target)} {
+      set best [list $x0 $x1]
+    }
   }
+  lappend repeat_straps $best
 }
-set input_track [expr {floor(($strap_x0 - 0.3 - 0.012) / 0.048)}]
-set output_track [expr {ceil(($strap_x1 + 0.3 - 0.012) / 0.048)}]
 set pin_height 0.12
 set columns 4
 
@@ -111,15 +120,7 @@ proc through_pin {name x y} {
   $pin setPlacementStatus FIRM
 }
 
-# the buffer of each bit fixed in the row under its lane, beside the strap, clear of taps
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[microns [$box xMin]] < $through_middle - 10 && [microns [$box xMax]] > $through_middle + 10} {
-    lappend rows [list [microns [$box yMin]] $row]
-  }
-}
-set rows [lsort -real -index 0 $rows]
+# the buffer of each bit fixed in the row under its lane, beside its strap, clear of taps
 set occupied [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
@@ -129,12 +130,20 @@ foreach inst [$block getInsts] {
 }
 set buffer_master [$db findMaster $through_buffer]
 set buffer_width [microns [$buffer_master getWidth]]
-set start_x [expr {$strap_x0 - $buffer_width}]
 set next_x [dict create]
+set pin_columns {}
 
 for {set bit 0} {$bit < $bits} {incr bit} {
-  set y [lindex $lanes $bit]
-  set column [expr {$bit % $columns}]
+  set repeat [expr {$bit / $lane_count}]
+  set lane [expr {$bit % $lane_count}]
+  set y [lindex $lanes $lane]
+  lassign [lindex $repeat_straps $repeat] strap_x0 strap_x1
+  set input_track [expr {floor(($strap_x0 - 0.3 - 0.012) / 0.048)}]
+  set output_track [expr {ceil(($strap_x1 + 0.3 - 0.012) / 0.048)}]
+  if {$lane == 0} {
+    lappend pin_columns [expr {0.012 + 0.048 * $input_track}] [expr {0.012 + 0.048 * $output_track}]
+  }
+  set column [expr {$lane % $columns}]
   through_pin "cell_through_in\[$bit\]" [expr {0.012 + 0.048 * ($input_track - 2 * $column)}] $y
   through_pin "cell_through_out\[$bit\]" [expr {0.012 + 0.048 * ($output_track + 2 * $column)}] $y
 
@@ -145,16 +154,31 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   set inst [$buffer getInst]
   $inst swapMaster $buffer_master
 
-  set row_y [lindex $rows 0 0]
-  set row [lindex $rows 0 1]
-  foreach entry $rows {
-    if {[lindex $entry 0] <= $y - 0.135} {
-      lassign $entry row_y row
+  # the highest row below the lane, or the lowest one
+  set row_y ""
+  set lowest ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set bottom [microns [$box yMin]]
+    if {[microns [$box xMin]] > $strap_x0 - 10 || [microns [$box xMax]] < $strap_x1 + 10} {
+      continue
+    }
+    if {$bottom <= $y - 0.135 && ($row_y eq "" || $bottom > $row_y)} {
+      set row_y $bottom
+      set found $row
+    }
+    if {$lowest eq "" || $bottom < [lindex $lowest 0]} {
+      set lowest [list $bottom $row]
     }
   }
+  if {$row_y eq ""} {
+    lassign $lowest row_y found
+  }
+  set row $found
   set site [microns [[$row getSite] getWidth]]
   lassign [$row getOrigin] row_origin
-  set x [expr {[dict exists $next_x $row_y] ? [dict get $next_x $row_y] : $start_x}]
+  set key [list $repeat $row_y]
+  set x [expr {[dict exists $next_x $key] ? [dict get $next_x $key] : $strap_x0 - $buffer_width}]
   set x [expr {[microns $row_origin] + ceil(($x - [microns $row_origin]) / $site - 1e-6) * $site}]
   set blocked 1
   while {$blocked} {
@@ -169,12 +193,12 @@ for {set bit 0} {$bit < $bits} {incr bit} {
       }
     }
   }
-  dict set next_x $row_y [expr {$x + $buffer_width}]
+  dict set next_x $key [expr {$x + $buffer_width}]
   $inst setOrient [$row getOrient]
   $inst setLocation [dbu $x] [dbu $row_y]
   $inst setPlacementStatus FIRM
 }
 global_connect
 source flow/cell_through_keep.tcl
-puts [format "cell through: %d bits on lanes %.3f um apart, pins at x %.3f and %.3f, buffers %s" \
-  $bits $spacing [expr {0.012 + 0.048 * $input_track}] [expr {0.012 + 0.048 * $output_track}] $through_buffer]
+puts [format "cell through: %d lanes %.3f um apart, %d repeaters each, pins at x %s, buffers %s" \
+  $lane_count $spacing $repeats [join [lmap x $pin_columns {format %.3f $x}] " "] $through_buffer]

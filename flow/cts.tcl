@@ -496,7 +496,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_timing -setup
+
+# a cell bus lane through the partition is a port-to-port path, whose hold window is only the spread of the
+# clock's early and late latency at the budgets' reference register. every lane crosses several such repeaters in
+# one cycle of the top, so the lanes take a smaller margin than the registers
+set through_nets [get_nets -quiet -of_objects [get_ports -quiet cell_through_in*]]
+if {[llength $through_nets]} {
+  set_dont_touch $through_nets
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $through_nets]} {
+  unset_dont_touch $through_nets
+  repair_timing -hold -hold_margin $through_hold_margin
+}
 join_regions
 detailed_placement
 check_placement -verbose

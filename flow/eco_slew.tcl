@@ -48,7 +48,8 @@ proc size_up {inst} {
   return 1
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+set tried [dict create]
+for {set round 1} {$round <= 5} {incr round} {
   set slow_nets {}
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     if {[get_property $pin slew_max] <= $slew_limit} {
@@ -92,7 +93,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set master_name [[$driver getMaster] getName]
 
     # a strong driver is slow at its loads only through the wire's own resistance: a repeater halves it
-    if {[regexp {^BUF(x\w+?)_} $master_name -> size] && $size in {x12 x12f x16f x24}} {
+    # a net still slow after its driver was sized up is long, and takes a repeater halfway
+    set again [dict exists $tried [$net getName]]
+    dict set tried [$net getName] 1
+    if {$again || ([regexp {^BUF(x\w+?)_} $master_name -> size] && $size in {x12 x12f x16f x24})} {
       set x 0
       set y 0
       foreach load $loads {
@@ -119,7 +123,12 @@ for {set round 1} {$round <= 3} {incr round} {
         continue
       }
     }
-    lappend left [$net getName]
+
+    # a logic gate that cannot be sized drives its wire through a buffer beside it
+    lassign [$driver getLocation] driver_x driver_y
+    insert_buffer -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L -location [list [microns $driver_x] [microns $driver_y]] \
+      -buffer_name slew_eco -net_name slew_eco_net
+    incr buffered
   }
   puts "eco slew, round $round: [dict size $slow_nets] nets over $slew_limit ps, $sized drivers sized up, $buffered repeaters,\
     [llength $left] left: [lrange $left 0 9]"

@@ -15,13 +15,16 @@ set macro_area [dict get $areas fakeregfile_64x64]
 set core_area [expr {($cell_area * $place_area_growth + $macro_area) / ($core_utilization / 100.0)}]
 set core_height [expr {max($min_core_height, sqrt($core_area / $core_aspect_ratio))}]
 set core_height [expr {ceil($core_height / 2.16) * 2.16}]
-set core_width [expr {max($min_core_width, ceil($core_area / $core_height / 0.432) * 0.432)}]
+
+# the width stays at the locked outline, around which the top is built, whatever the estimate
+set estimated_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+set core_width $min_core_width
 set margin_x 0.864
 set margin_y 1.08
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (estimate %.3f um wide), die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $estimated_width $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -17,8 +17,8 @@ module cbfc_link_group
   input  logic        scan_en,
   input  logic [3:0]  scan_in,
   output logic [3:0]  scan_out,
-  input  logic [CELL_THROUGH_WIDTH-1:0] cell_through_in,
-  output logic [CELL_THROUGH_WIDTH-1:0] cell_through_out
+  input  logic [CELL_THROUGH_REPEATS*CELL_THROUGH_WIDTH-1:0] cell_through_in,
+  output logic [CELL_THROUGH_REPEATS*CELL_THROUGH_WIDTH-1:0] cell_through_out
 );
 
   localparam int W = COUNT_WIDTH;
@@ -27,7 +27,7 @@ module cbfc_link_group
   // chains are stitched after placement
   assign scan_out = '0;
 
-  // the top's cell bus, repeated at the middle of the partition
+  // the top's cell bus, repeated twice across the partition
   assign cell_through_out = cell_through_in;
 
   // reset tree and bank clear

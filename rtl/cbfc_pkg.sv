@@ -20,6 +20,9 @@ package cbfc_pkg;
   // cell bus bits that cross one partition row, valid included
   localparam int CELL_THROUGH_WIDTH = 385;
 
+  // repeaters on each of those bits inside a partition, each between its own pair of ports
+  localparam int CELL_THROUGH_REPEATS = 2;
+
   // field kinds
   localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_HEADER = 2'd1;

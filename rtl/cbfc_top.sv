@@ -145,6 +145,26 @@ module cbfc_top (
   assign cell_west_through = {cell_middle_valid, cell_middle_valid, cell_middle};
   assign {cell_across_valid, cell_across} = cell_east_through[768:0];
 
+  // each partition's repeaters in series, joined by the top's wire over the partition
+  localparam int THROUGH = cbfc_pkg::CELL_THROUGH_WIDTH;
+  localparam int CHAINED = (cbfc_pkg::CELL_THROUGH_REPEATS - 1) * THROUGH;
+
+  logic [CHAINED+THROUGH-1:0] group0_through_in;
+  logic [CHAINED+THROUGH-1:0] group0_through_out;
+  logic [CHAINED+THROUGH-1:0] group1_through_in;
+  logic [CHAINED+THROUGH-1:0] group1_through_out;
+  logic [CHAINED+THROUGH-1:0] group2_through_in;
+  logic [CHAINED+THROUGH-1:0] group2_through_out;
+  logic [CHAINED+THROUGH-1:0] group3_through_in;
+  logic [CHAINED+THROUGH-1:0] group3_through_out;
+
+  assign group0_through_in = {group0_through_out[0 +: CHAINED], cell_west_through[0 +: THROUGH]};
+  assign group2_through_in = {group2_through_out[0 +: CHAINED], cell_west_through[THROUGH +: THROUGH]};
+  assign cell_column_through = {group2_through_out[CHAINED +: THROUGH], group0_through_out[CHAINED +: THROUGH]};
+  assign group1_through_in = {group1_through_out[0 +: CHAINED], cell_column_through[0 +: THROUGH]};
+  assign group3_through_in = {group3_through_out[0 +: CHAINED], cell_column_through[THROUGH +: THROUGH]};
+  assign cell_east_through = {group3_through_out[CHAINED +: THROUGH], group1_through_out[CHAINED +: THROUGH]};
+
   // axi clock
   always_ff @(posedge core_clk) begin
     aclk_phase_q <= aclk_phase;
@@ -218,8 +238,8 @@ module cbfc_top (
     .scan_en(scan_en),
     .scan_in(scan_in[0 +: 4]),
     .scan_out(scan_out[0 +: 4]),
-    .cell_through_in(cell_west_through[0 +: cbfc_pkg::CELL_THROUGH_WIDTH]),
-    .cell_through_out(cell_column_through[0 +: cbfc_pkg::CELL_THROUGH_WIDTH])
+    .cell_through_in(group0_through_in),
+    .cell_through_out(group0_through_out)
   );
 
   cbfc_link_group u_group1 (
@@ -239,8 +259,8 @@ module cbfc_top (
     .scan_en(scan_en),
     .scan_in(scan_in[4 +: 4]),
     .scan_out(scan_out[4 +: 4]),
-    .cell_through_in(cell_column_through[0 +: cbfc_pkg::CELL_THROUGH_WIDTH]),
-    .cell_through_out(cell_east_through[0 +: cbfc_pkg::CELL_THROUGH_WIDTH])
+    .cell_through_in(group1_through_in),
+    .cell_through_out(group1_through_out)
   );
 
   cbfc_link_group u_group2 (
@@ -260,8 +280,8 @@ module cbfc_top (
     .scan_en(scan_en),
     .scan_in(scan_in[8 +: 4]),
     .scan_out(scan_out[8 +: 4]),
-    .cell_through_in(cell_west_through[cbfc_pkg::CELL_THROUGH_WIDTH +: cbfc_pkg::CELL_THROUGH_WIDTH]),
-    .cell_through_out(cell_column_through[cbfc_pkg::CELL_THROUGH_WIDTH +: cbfc_pkg::CELL_THROUGH_WIDTH])
+    .cell_through_in(group2_through_in),
+    .cell_through_out(group2_through_out)
   );
 
   cbfc_link_group u_group3 (
@@ -281,8 +301,8 @@ module cbfc_top (
     .scan_en(scan_en),
     .scan_in(scan_in[12 +: 4]),
     .scan_out(scan_out[12 +: 4]),
-    .cell_through_in(cell_column_through[cbfc_pkg::CELL_THROUGH_WIDTH +: cbfc_pkg::CELL_THROUGH_WIDTH]),
-    .cell_through_out(cell_east_through[cbfc_pkg::CELL_THROUGH_WIDTH +: cbfc_pkg::CELL_THROUGH_WIDTH])
+    .cell_through_in(group3_through_in),
+    .cell_through_out(group3_through_out)
   );
 
   // the top's own chains are stitched after placement

@@ -176,13 +176,20 @@ def main():
             inside = placed[0] >= core[0] - 1e-6 and placed[2] <= core[2] + 1e-6 and placed[1] >= core[1] - 1e-6 and placed[3] <= core[3] + 1e-6
             check(inside, "%s inside the core" % name)
 
-        # pins on the north edge, clock in the middle, the cell bus's through pins across the middle on m5
+        # pins on the north edge, clock in the middle, the cell bus's through pins on m5 at their repeaters
         through = {p: v for p, v in pins.items() if p.startswith("cell_through_")}
         edge_pins = {p: v for p, v in pins.items() if p not in through}
         off_edge = [p for p, (x, y, layer) in edge_pins.items() if abs(y - die[3]) > 0.1]
         check(not off_edge, "all %d other pins on the north edge%s" % (len(edge_pins), (": " + " ".join(off_edge[:5])) if off_edge else ""))
-        off_middle = [p for p, (x, y, layer) in through.items() if abs(x - die_width / 2) > 2.0 or layer != "M5"]
-        check(through and not off_middle, "%d cell bus through pins on M5 within 2 um of the middle%s" % (len(through), (": " + " ".join(off_middle[:5])) if off_middle else ""))
+        positions = [float(v) * die_width for v in settings["through_positions"]]
+        lanes = len(through) // (2 * len(positions))
+        off_place = []
+        for name, (x, y, layer) in through.items():
+            bit = int(re.search(r"\[(\d+)\]", name).group(1))
+            if bit // lanes >= len(positions) or abs(x - positions[bit // lanes]) > 2.0 or layer != "M5":
+                off_place.append(name)
+        check(through and not off_place, "%d cell bus through pins on M5 within 2 um of their repeaters at x %s%s" % (
+            len(through), " ".join("%.2f" % x for x in positions), (": " + " ".join(off_place[:5])) if off_place else ""))
         clock = pins.get("core_clk")
         check(clock is not None and abs(clock[0] - die_width / 2) <= 2.0, "clock pin at the middle of the north edge (x %.2f)" % (clock[0] if clock else -1))
         top_layer = int(settings["signal_layers"][1][1:])

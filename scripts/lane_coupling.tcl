@@ -12,8 +12,8 @@ puts "$check: coupling counted $factor times"
 
 # lane pins of the four copies
 set lane_pins [get_pins -quiet {u_group*/cell_through_in* u_group*/cell_through_out*}]
-if {[llength $lane_pins] != 1540 * 2} {
-  stop "[llength $lane_pins] lane pins, 3080 expected"
+if {[llength $lane_pins] != 4 * 1540} {
+  stop "[llength $lane_pins] lane pins, 6160 expected"
 }
 
 proc leaf_pins {net} {
@@ -88,7 +88,7 @@ while {[llength $pending]} {
   }
 }
 puts "$check: [dict size $seen] lane nets, [llength $loads] loads"
-if {[llength $loads] < 1540 * 2} {
+if {[llength $loads] < 4 * 1540} {
   stop "fewer lane loads than lane pins"
 }
 
