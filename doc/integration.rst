@@ -182,9 +182,10 @@ and grants on the north edge. Every functional input and output is registered
 beside its pin. Each ``cell_in`` and ``cell_out`` pin sits at the height of
 its bit's lane across the partitions. The partition's pins are all on one
 edge, which faces the middle channel in every copy (the south row is placed
-R0, the north row MX), except its 770 cell bus lane pins. These lie on M5 in
-eight columns at the middle of the partition, each under one M6 track of the
-top, and the top's lanes must reach them on that track.
+R0, the north row MX), except its 1,540 cell bus lane pins. These lie on M5 in
+eight columns at each of the two lane repeaters, at 32.3% and 67.7% of the
+partition's width, each under one M6 track of the top, and the top's lanes
+must reach them on that track.
 
 Clocks and modes
 ----------------

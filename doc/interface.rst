@@ -197,8 +197,12 @@ Partition ports
 
 All inputs other than ``core_clk`` and the cell bus lanes are registered at
 the partition boundary, and all outputs other than the lanes come from flops.
-The lanes carry the top's cell bus across the partition through one buffer
-each, with pins on M5 at the middle of the partition. While its reset is active and until
+The lanes carry the top's cell bus across the partition through two buffers
+each, at 32.3% and 67.7% of its width. Bit k of ``cell_through_in`` drives
+bit k of ``cell_through_out`` through one buffer, and the top joins
+``cell_through_out[k]`` to ``cell_through_in[k + 385]`` for k below 385, so a
+lane enters on its low bit and leaves on its high bit. The pins lie on M5 at
+the two buffers. While its reset is active and until
 ``clear_done`` rises, the partition ignores ``credit_in``, ``release_in``,
 ``request_in``, ``resync_request`` and ``limit_in``, and its outputs are all
 zero. The budgets are the partition's, derived in *Madtom-CBFC
@@ -312,16 +316,16 @@ Specification*, section Timing.
      - scan chain outputs (tied to 0 in the RTL, stitched after placement)
    * - ``cell_through_in``
      - in
-     - 385
+     - 770
      - core_clk
      - 300 ps
-     - cell bus lanes from the west, one buffer to ``cell_through_out``
+     - cell bus lanes, each bit one buffer to the same bit of ``cell_through_out``
    * - ``cell_through_out``
      - out
-     - 385
+     - 770
      - core_clk
      - 555 ps
-     - cell bus lanes to the east
+     - cell bus lanes, bits 385 to 769 to the east
 
 Formats
 =======

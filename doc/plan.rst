@@ -614,34 +614,52 @@ partition row, 90.72 um tall, offers 1,417 M6 tracks. The bus is split over
 the two rows, 385 lanes each, and a lane with its free neighbour takes two
 tracks, so the lanes take 770 tracks of a row. The partition's clock band
 (4.32 um, 67 tracks) takes another 67, which leaves 580 tracks, or 41% of the
-row's M6, for the power via stacks and the partition's own use. The bus is repeated at the east edge of the top
-region and in the column channel, so that no span is longer than one partition
-(137 um of M6, about 40 ps of wire against the 70 ps slew limit). Stage 1
-to stage 2 is then a single cycle with three spans.
+row's M6, for the power via stacks and the partition's own use. The bus is launched at the east edge of the top
+region and repeated in the column channel and inside the partitions, and
+stage 1 to stage 2 is a single cycle.
 
 With the partition 192 um wide, a span across a whole partition is about
 200 um, and no M6 wire that the kit allows reaches 70 ps over that length
 (single width 0.032 um, 81 to 128 ps by the width of its neighbours; the
 double-width rule is no legal M6 width). Each partition therefore repeats the
-bits that cross it. It has 385 lanes, ``cell_through_in`` to
-``cell_through_out``, each through one BUFx24 fixed at the middle of the
-partition, with both pins on M5 under the lane. A lane lies on one M6 track
-of the top in both rows (the rows' tracks lie 16 nm apart in the partition,
-and a pin 0.12 um tall covers both), with at least one free track to the
-next lane, clear of the clock band and of the stacks from the M8 straps,
-which lie symmetric about the band. The lanes are numbered 0 to 769. The
+bits that cross it, twice. It has 385 lanes and two repeaters on each, a
+BUFx24 at 32.3% and one at 67.7% of its width, each between its own pair of
+ports: bit k of ``cell_through_in`` and ``cell_through_out`` belongs to lane
+k mod 385, on its first repeater for k below 385 and on its second above. The
+top joins the first repeater's output to the second's input over the
+partition. Both pins of a repeater lie on M5 under the lane, west and east of
+the nearest M5 strap. A lane lies on one M6 track of the top in both rows (the
+rows' tracks lie 16 nm apart in the partition, and a pin 0.12 um tall covers
+both), with at least one free track to the next lane, clear of the clock band,
+of the stacks from the M8 straps, which lie symmetric about the band, and
+1.5 um from the partition's edges. The lanes are numbered 0 to 769. The
 south row carries data bits 0 to 384, and the north row data bits 385 to 767,
 the valid bit as lane 768 and a copy of the valid bit as lane 769, so that no
 lane is left undriven.
 
 At the top each bit is launched by a BUFx24 in a strip 3.888 um wide between
-the top's SRAMs and the partitions, by which the region is widened, and taken
-on by a BUFx24 in the column channel. The valid bit gets one more at the edge
-of the east channel for its 13 loads. All these buffers are fixed in the row
-under their lane, and each ``cell_in`` and ``cell_out`` pin sits at its
-lane's height. A span is then 97 to 103 um. The flow reads at most 45.0 ps on
-the bus, and sign-off finds no bus load over 70 ps (runs top-037 and
-top-eco-23, runs/022).
+the top's SRAMs and the partitions, by which the region is widened, taken on
+by a BUFx24 in the column channel, and received on its lane at the west edge
+of the east channel by a buffer that drives its loads there (a BUFx24 for
+the valid bit's 13 loads, a BUFx6f for every other bit). All these buffers
+are fixed in the row under their lane, and each ``cell_in`` and ``cell_out``
+pin sits at its lane's height. The repeater positions even out the six spans
+of a lane: about 62 um from the launch strip to the first repeater, 68 um
+between the repeaters, 68 um to and from the column channel and 62 um to the
+east channel.
+
+The spans are short for a reason beyond the slew limit. All 770 lanes switch
+on one edge from equal drivers over equal spans, so a lane can see both its
+neighbours switch against it, which doubles the effect of its coupling.
+With one repeater at the middle of each partition (spans of 97 to 103 um), 536
+lane loads read over 70 ps at SS with the coupling counted twice, worst
+120.8 ps (runs/025). The lanes cannot be spaced wider, since the strap stacks
+leave 424 to 436 slots of two tracks for 385 lanes, and shield tracks take
+the same room. A third repeater would cost the setup of the lanes: each
+repeater is a port-to-port path of the partition, whose hold window is the
+spread of the clock's early and late latency at the budgets' reference
+register (about 33 ps at FF), so it carries hold buffers. The partition
+repairs that hold with a margin of 4 ps in place of the registers' 12 ps.
 
 The port routes between the north and south channels and the middle channel
 cross the partitions on M7. The south side needs 449 routes over two
