@@ -224,14 +224,16 @@ records. Rows T1 to T7 give the findings. Figures name their layouts.
        lanes held at +149.4 ps. One lane of top-040 had another net beside it
        for 97 um and read 80 ps with its coupling counted once.
      - serious
-     - The M6 tracks beside every lane are now closed to other nets along its
-       spans, which removes the second case. The first stays open: halving
-       the spans needs a second repeater in each partition, an RTL and
-       floorplan change at both levels, and lanes with two free tracks between
-       them would take 1,155 of a row's 1,417 M6 tracks beside the clock band
-       and the via stacks. Neither was tried. The miss stands in the pending
-       list as ``lane_coupling``.
-     - ``make lane-coupling`` (runs/025)
+     - The M6 tracks beside every lane are closed to other nets along its
+       spans, which removes the second case. Each partition now repeats every
+       lane twice, at 32.3% and 67.7% of its width, so that the spans are 62
+       to 68 um (runs/034); lanes with two free tracks between them would not
+       fit beside the via stacks. On top-eco-34 with lg-022, 4 of 14,641 lane
+       loads are over 70 ps with the coupling counted twice (worst 87.1 ps,
+       536 and 120.8 ps before), each on a lane that the router took off its
+       own track, and setup through the lanes holds at +4.0 ps. The four stay
+       in the pending list as ``lane_coupling``.
+     - ``make lane-coupling`` (runs/025, runs/034)
    * - T3
      - The partition's timing model carries the grade derates on its checks
        but none on its arcs from the clock pin and through the lanes, which

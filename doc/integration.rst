@@ -418,13 +418,15 @@ Known misses
 ------------
 
 - With the coupling between cell bus lanes counted twice, as all lanes
-  switching against their neighbours would give, 536 lane loads are over
-  70 ps at SS (worst 120.8 ps), while setup through the lanes holds. Sign-off
-  counts the coupling once and passes. A chip that needs the bound should
-  budget for it, or take a later release with a second repeater in each
-  partition.
-- Setup at the partition's inputs at SS reads up to 1.3 ps more slack with
-  the partition's model than in flat timing, where the slack is 285 ps or more.
+  switching against their neighbours would give, 4 lane loads are over 70 ps
+  at SS (worst 87.1 ps), on lanes that the router took off their own tracks,
+  and setup through the lanes holds at +4.0 ps. Sign-off counts the coupling
+  once and passes.
+- Setup at the partition's inputs at SS reads about 1 ps more slack with
+  the partition's model than in flat timing, where the slack is 285 ps or
+  more. The model puts the wire of the partition's clock pin as lumped load
+  on the pin, where flat timing sees it behind its resistance, so the top's
+  driver of that pin reads slower with the model.
 - A core reset of the receiving side of a link alone loses the credits pending
   there. The pair comes back whole only when both blocks are reset together,
   as given above.

@@ -91,3 +91,12 @@ top-eco-29,2026-12-22,cbfc_top,6_eco (registers sized up; 84 limit misses and 48
 top-042,2026-12-22,cbfc_top,5_final (transition repair at global route with a 20 ps margin; partition model derates; 51 limit misses),43.6,0.0,-5.3,21 (global route congestion total),0,80403.3
 top-eco-30,2026-12-22,cbfc_top,6_eco (clock buffers sized up in the last pass: hold -5.9 ps at output ports),42.9,0.0,-5.9,not recorded (incremental),0,80550.4
 top-eco-31,2026-12-22,cbfc_top,6_eco (three rounds of the last pass; 7 limit misses in the flow's report),42.9,0.0,3.0,not recorded (incremental),0,80550.1
+lg-020,2026-12-22,cbfc_link_group,5_final (two repeaters a lane at a third and two thirds; lanes' hold margin 12 ps),46.8,0.0,7.9,not recorded (overwritten),0,10079.1
+top-043,2026-12-22,cbfc_top,5_final (with lg-020; the shift pass of its ECO stopped on two overlapping cells),-6.7,-6.7,-13.1,not recorded (overwritten),0,80301.7
+lg-021,2026-12-22,cbfc_link_group,5_final (repeaters at 32.3% and 67.7%; lanes' hold margin 4 ps),56.9,0.0,7.1,not recorded (overwritten),0,10143.1
+top-044,2026-12-22,cbfc_top,5_final (with lg-021),93.3,0.0,-96.3,not recorded (overwritten),0,79961.5
+top-eco-32,2026-12-22,cbfc_top,6_eco (three rounds of the slew pass; sign-off finds 19 pins over 70 ps),40.0,0.0,3.8,not recorded (incremental),0,80305.7
+top-eco-33,2026-12-22,cbfc_top,6_eco (slew pass buffers gates it cannot size and repeats nets that stay slow; five rounds),39.9,0.0,3.5,not recorded (incremental),0,80308.2
+lg-022,2026-12-22,cbfc_link_group,5_final (lanes 1.5 um from the edges),42.7,0.0,10.0,6 (global route overflow tracks),0,10081.2
+top-045,2026-12-22,cbfc_top,5_final (with lg-022; east spans end on their lanes),63.6,0.0,-102.7,1 (global route overflow tracks),0,79979.1
+top-eco-34,2026-12-22,cbfc_top,6_eco (with top-045),46.7,0.0,3.5,not recorded (incremental),0,80553.7

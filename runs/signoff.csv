@@ -5,33 +5,33 @@ cbfc_link_group,bench_latency_resync_cycles,7
 cbfc_link_group,bench_latency_return_cycles,6
 cbfc_link_group,bench_rx_reset_credits_short,4
 cbfc_link_group,bench_rx_reset_credits_short_after_recovery,0
-cbfc_link_group,cell_area_um2,8887.33
+cbfc_link_group,cell_area_um2,9095.09
 cbfc_link_group,core_area_um2,16871.7
 cbfc_link_group,die_area_um2,17440
 cbfc_link_group,excepted_endpoints,0
 cbfc_link_group,exceptions,2
-cbfc_link_group,hold_slack_ns,0.009275
+cbfc_link_group,hold_slack_ns,0.008711
 cbfc_link_group,period_ns,1.111
-cbfc_link_group,power_mw,40.0254
-cbfc_link_group,setup_slack_ns,0.086889
-cbfc_link_group,synth_cells,40687
-cbfc_link_group,timed_endpoints,34830
-cbfc_link_group,wire_length_um,388393
+cbfc_link_group,power_mw,41.7082
+cbfc_link_group,setup_slack_ns,0.091225
+cbfc_link_group,synth_cells,42439
+cbfc_link_group,timed_endpoints,35600
+cbfc_link_group,wire_length_um,388772
 cbfc_top,bench_gcells_data_per_s,3.5554
 cbfc_top,bench_gcells_per_s,3.6004
 cbfc_top,bench_latency_resync_cycles,7
 cbfc_top,bench_latency_return_cycles,6
 cbfc_top,bench_rx_reset_credits_short,4
 cbfc_top,bench_rx_reset_credits_short_after_recovery,0
-cbfc_top,cell_area_um2,7778.31
-cbfc_top,core_area_um2,98944.3
-cbfc_top,die_area_um2,100323
+cbfc_top,cell_area_um2,7781.89
+cbfc_top,core_area_um2,99035.8
+cbfc_top,die_area_um2,100416
 cbfc_top,excepted_endpoints,40
 cbfc_top,exceptions,4
-cbfc_top,hold_slack_ns,0.004385
+cbfc_top,hold_slack_ns,0.004507
 cbfc_top,period_ns,1.111
-cbfc_top,power_mw,196.94
-cbfc_top,setup_slack_ns,0.044043
-cbfc_top,synth_cells,20976
+cbfc_top,power_mw,203.548
+cbfc_top,setup_slack_ns,0.05221
+cbfc_top,synth_cells,20959
 cbfc_top,timed_endpoints,36534
-cbfc_top,wire_length_um,716388
+cbfc_top,wire_length_um,692142
