@@ -566,7 +566,8 @@ returned banks are at the west end, mirrored (MY), and the freed banks at the
 east end (R0). Two 28 um macros with a 2 um keep-out below, between and above
 them need 62 um, which sets the least height.
 
-Utilization is the standard-cell area over the core area outside the macros.
+Utilization in this estimate is the standard-cell area over the core area
+outside the macros.
 The outline has 9,322 um2 of core and 8,385 um2 outside the macros. At W = 14
 the estimate fills 56.7% of it. The target of 54% is met either with W = 13
 (about 4,575 um2, 54.6%) or with an outline of 143 x 68.04 um. The first
@@ -575,10 +576,14 @@ synthesis decides between them, and the outline and die are then recomputed.
 As built, the partition holds 40,375 cells, and its outline at 54% is
 192.24 x 90.72 um (2.12:1), with the outline area set to 1.24 times the
 synthesized cell area plus the macros. The core lies 1.08 um inside the
-outline at top and bottom, so it holds 328 rows. Utilization here and in the
-run records is always the definition above, as the flow's stage report gives
-it: the partition signed off in s08 (layout lg-018) fills 55.1% after
-placement and 58.5% routed.
+outline at top and bottom, so it holds 328 rows. From here on and in the run
+records, utilization is the area of the standard cells and the register files
+over the whole core, the ratio by which the outline is sized and which the
+flow's stage report and the floorplan check give: the partition signed off in s10 (layout lg-022)
+fills 56.1% after placement and 59.8% routed, 2.0 points of it the 770 lane
+repeaters of the second column, which the locked outline cannot make room
+for. The check allows 2 points over 54%, so the placed figure stands in the
+pending list.
 
 The partition's signals route on M1 to M5. M6 carries its clock band and is
 otherwise left free for the cell bus, and the partition's abstract blocks only
