@@ -176,20 +176,30 @@ module cbfc_lg_picker
   end
 
   // idle restarts at 2 because the candidate and pick stages see it two cycles late
+  // a resync cell carries no pending credits, so it leaves the idle count running
   for (genvar l = 0; l < LINKS; l++) begin : g_link_timer
     logic launch;
+    logic idle_restart;
 
     assign launch = next_onehot[l];
+    assign idle_restart = launch && !resync_launch;
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         busy[l] <= '0;
-        idle[l] <= '0;
       end else if (launch) begin
         busy[l] <= 4'd15;
-        idle[l] <= 8'd2;
       end else begin
         busy[l] <= (busy[l] == 4'd0) ? 4'd0 : busy[l] - 4'd1;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        idle[l] <= '0;
+      end else if (idle_restart) begin
+        idle[l] <= 8'd2;
+      end else begin
         idle[l] <= (idle[l] == 8'hff) ? 8'hff : idle[l] + 8'd1;
       end
     end

@@ -199,7 +199,7 @@ module cbfc_lg_release_counter
       out_sequence = next_sequence;
       new_word = {1'b1, next_sequence, word[47:24], word_cum + 24'(field_pending)};
     end else if (field_restart) begin
-      out_value = word_cum;
+      out_value = 24'(word_sequence);
       out_sequence = '0;
       new_word = {word[63:48], word_cum, word_cum};
     end else begin

@@ -143,8 +143,9 @@ module cbfc_lg_return_decoder
     stale = 1'b0;
     gap = 1'b0;
     if (is_restart) begin
+      // a restart carries the sender's number, and its count starts again at 0
       write = 1'b1;
-      new_word = {1'b1, 15'd0, value, value};
+      new_word = {1'b1, value[14:0], 24'd0, 24'd0};
     end else if (!word_start) begin
       write = is_return || is_resync;
       accept = is_return;

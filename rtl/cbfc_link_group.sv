@@ -250,6 +250,12 @@ module cbfc_link_group
   logic [5:0] freed_write_address;
   logic [63:0] freed_write_data;
 
+  // the clear keeps each freed word's number, so that a pair numbers on across a core reset and no field
+  // launched before the reset is newer than those after its restart
+  logic [63:0] freed_clear_mask;
+
+  assign freed_clear_mask = ~(64'(16'h7fff) << WORD_SEQUENCE_LSB);
+
   cbfc_regfile_64x64 u_freed_even (
     .clk(core_clk),
     .read_enable(freed_read_even),
@@ -258,7 +264,7 @@ module cbfc_link_group
     .write_enable(freed_write_even || clearing),
     .write_address(clearing ? clear_address : freed_write_address),
     .write_data(freed_write_data & {64{!clearing}}),
-    .write_mask('1)
+    .write_mask(clearing ? freed_clear_mask : '1)
   );
 
   cbfc_regfile_64x64 u_freed_odd (
@@ -269,7 +275,7 @@ module cbfc_link_group
     .write_enable(freed_write_odd || clearing),
     .write_address(clearing ? clear_address : freed_write_address),
     .write_data(freed_write_data & {64{!clearing}}),
-    .write_mask('1)
+    .write_mask(clearing ? freed_clear_mask : '1)
   );
 
   // release counter

@@ -46,27 +46,25 @@ module cbfc_top_axi (
 
   state_t      state;
   logic        awvalid_port;
-  logic [15:2] awaddr_port;
   logic        wvalid_port;
-  logic [31:0] wdata_port;
   logic        arvalid_port;
-  logic [15:2] araddr_port;
   logic        write_waiting;
+  logic        write_taken;
+  logic        read_taken;
   logic        finish;
   logic        finish_error;
 
   // port registers
   always_ff @(posedge axi_clk) begin
     awvalid_port <= reset_n && axi_awvalid;
-    awaddr_port <= axi_awaddr[15:2];
     wvalid_port <= reset_n && axi_wvalid;
-    wdata_port <= axi_wdata;
     arvalid_port <= reset_n && axi_arvalid;
-    araddr_port <= axi_araddr[15:2];
   end
 
   // a write that arrives with a read goes first
   assign write_waiting = awvalid_port && wvalid_port;
+  assign write_taken = axi_awvalid && axi_wvalid;
+  assign read_taken = axi_arvalid;
 
   // axi_clk is core_clk through a gate, so core flops are read here directly
   // and a transfer that the core drops in its reset ends with an error
@@ -74,7 +72,9 @@ module cbfc_top_axi (
   assign finish_error = !response_valid || response_error;
 
   // ready is raised for one cycle after valid was seen, so the handshake
-  // always falls on the edge that ends that cycle
+  // always falls on the edge that ends that cycle. The transfer is taken from
+  // the ports at that edge, and dropped when the master has withdrawn its
+  // valids in its own reset, since address and data are then undefined
   always_ff @(posedge axi_clk) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
@@ -100,16 +100,16 @@ module cbfc_top_axi (
           end
         end
         STATE_WRITE_ACCEPT: begin
-          state <= STATE_WAIT;
+          state <= write_taken ? STATE_WAIT : STATE_IDLE;
           axi_awready <= 1'b0;
           axi_wready <= 1'b0;
-          command_valid <= 1'b1;
+          command_valid <= write_taken;
           command_write <= 1'b1;
         end
         STATE_READ_ACCEPT: begin
-          state <= STATE_WAIT;
+          state <= read_taken ? STATE_WAIT : STATE_IDLE;
           axi_arready <= 1'b0;
-          command_valid <= 1'b1;
+          command_valid <= read_taken;
           command_write <= 1'b0;
         end
         default: begin
@@ -124,10 +124,10 @@ module cbfc_top_axi (
 
   always_ff @(posedge axi_clk) begin
     if (state == STATE_WRITE_ACCEPT) begin
-      command_address <= awaddr_port;
-      command_data <= wdata_port;
+      command_address <= axi_awaddr[15:2];
+      command_data <= axi_wdata;
     end else if (state == STATE_READ_ACCEPT) begin
-      command_address <= araddr_port;
+      command_address <= axi_araddr[15:2];
     end
   end
 
