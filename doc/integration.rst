@@ -336,7 +336,8 @@ Software brings each group of the reset side back as follows.
    * - 4
      - reset side
      - Write 0 to the group's CONTROL bit. Headers and credit cells then carry
-       the pending credits, numbered from 1.
+       the pending credits, numbered on from the number that the restarts
+       carried.
    * - 5
      - reset side
      - Write the limits. If the peer was reset at the same time, write them at
@@ -361,9 +362,10 @@ Credits lost by a reset
 
 A core reset of one block alone loses credits. The credits that the
 reset side had freed and not yet returned (its pending counts), and any of its
-headers that reach the peer after its restart, are lost to the peer's
-counters. No resync returns them, because both words restart from the same
-count (*Madtom-CBFC Specification*, section Restart). After the procedure above
+fields launched before the reset that reach the peer after its restart (they
+are stale there), are lost to the peer's counters. No resync returns them,
+because both words restart from a count of 0 (*Madtom-CBFC Specification*,
+section Restart). After the procedure above
 each pair of the link holds that many credits fewer at the peer than its
 limit, and the peer can have that many fewer cells outstanding on the pair.
 Every other credit is kept. The loss stays until the link is reset as below.

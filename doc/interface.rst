@@ -354,7 +354,8 @@ The same 48-bit format is used on ``s_credit_in``, ``s_credit_out``,
      - 0 to 7
    * - 38:15
      - value
-     - credits returned (header, credit cell) or cumulative count (resync)
+     - credits returned (header, credit cell), cumulative count (resync) or
+       the pair's sequence number (restart)
    * - 14:0
      - seq
      - sequence number of the pair, 1 to 32,767, 0 for a restart
@@ -518,6 +519,9 @@ link layer sends it as a separate cell on that link.
 The link layer attaches a header to the next cell that leaves on its link. It
 may hold a header while credit and resync cells go ahead, but it must not send
 a field ahead of a resync of the same pair that left ``s_credit_out`` before it.
+A header that it holds across a core reset of the block can leave after the
+block's restarts. It is stale at the peer (see *Madtom-CBFC Specification*,
+section Restart).
 
 The resync requests of one group go round the pairs with the link fastest:
 (link 0, priority 0), (link 1, priority 0) and so on to (link 15, priority 7),
@@ -527,10 +531,11 @@ its ``credit_out``, and the first one RESYNC_INTERVAL cycles after the clear.
 Successive resyncs of a group therefore leave at least RESYNC_INTERVAL cycles
 apart, and at most RESYNC_INTERVAL + 32 cycles apart.
 
-A link becomes due a credit cell IDLE_TIME cycles after its last launch (but not
-before the 16 cycles of the link rule have passed), when it has pending credits
-and its group is not in restart hold. At the end of the clear all links count
-as having launched.
+A link becomes due a credit cell IDLE_TIME cycles after its last data or
+credit-cell launch (but not before the 16 cycles of the link rule have passed),
+when it has pending credits and its group is not in restart hold. A resync cell
+does not restart that count, because it carries no pending credits. At the end
+of the reset all links count as having launched.
 
 The cell bus is a plain pipeline: ``cell_out`` and ``cell_out_valid`` in cycle c
 + 2 equal ``cell_in`` and ``cell_in_valid`` in cycle c. It has no back pressure
@@ -717,7 +722,8 @@ The reset clears all credit state (counters, limits, eligibility, request
 tables, pending counts, picker state, resync timers and sequence checks) and
 the configuration, which takes its reset values. When it ends, each partition
 clears its four banks (64 cycles) and the top clears its four SRAMs (256
-cycles), all at once. The ready outputs rise when all clears have finished,
+cycles), all at once. The clear keeps the sequence number of every freed word,
+so that the pairs number on across the reset. The ready outputs rise when all clears have finished,
 at the 259th rising edge of ``core_clk`` after the first edge that samples
 ``core_rst_n`` high.
 
@@ -746,7 +752,10 @@ AXI reset
 While ``axi_rst_n`` is in effect, all AXI4-Lite outputs are 0, so the channels
 are idle and no transfer is accepted. A response outstanding at the reset is
 dropped. A write accepted before the reset is performed in full (register or
-SRAM word and, for a limit, the partition's limit) or not at all. The credit
+SRAM word and, for a limit, the partition's limit) or not at all. A transfer is
+taken with the address and data that are offered at its handshake edge, and
+only when its valids are high there. A transfer whose valids the master drops in
+its reset before that edge is not performed and gets no response. The credit
 state, the configuration and the SRAM contents are kept, and the credit traffic
 and the cell bus go on undisturbed.
 
@@ -771,7 +780,7 @@ follows.
    again. If it is clear, the eight restarts were consecutive priorities and
    each pair has had one. If it is set, start again from the clear.
 3. Write 0 to the group's CONTROL bit. Headers and credit cells then carry the
-   pending credits, numbered from 1.
+   pending credits, numbered on from the number that the restarts carried.
 4. Write the limits. When the peer was reset at the same time, its buffers are
    empty and the limits can be written at once. When this block alone was reset,
    the peer's buffers can still hold cells sent before the reset. Keep the
@@ -830,6 +839,9 @@ them.
        order. A header numbered after the resync is applied after it, and one
        numbered before it that arrives after it is stale. The stale header's
        credits are already in the resync's count.
+   * - A restart and a field that the far block launched before its reset
+     - The field is numbered at or before the restart's number and is stale,
+       whenever it arrives. The fields launched after the restart are newer.
    * - A resync request, a credit cell and a data grant on one link
      - The resync goes first, then the credit cell, then data, one cell per 16
        cycles on the link.

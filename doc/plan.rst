@@ -86,7 +86,8 @@ parity, and the word address is {priority, link[3:1]}. A word holds:
      - the word has a starting point since the clear
    * - 62:48
      - seq
-     - sequence number of the last field sent (freed) or accepted (returned)
+     - sequence number of the last field sent (freed) or accepted (returned).
+       The clear keeps it in the freed words
    * - 47:24
      - last_resync
      - cumulative count at the last resync
@@ -162,7 +163,10 @@ Each launch that carries a field is a read-modify-write of the freed word of
 its pair. The partition launches at most one cell per cycle, and a link cannot
 launch again within 16 cycles, so no forwarding is needed on the freed banks.
 The sequence numbers run 1 to 32,767 and then wrap to 1 (next(s) = 1 for
-s = 32,767, s + 1 otherwise). Number 0 is reserved for the restart.
+s = 32,767, s + 1 otherwise). Number 0 is reserved for the restart. The bank
+clear after a core reset keeps the number of every freed word, so a pair
+numbers on across a core reset. After power-up the numbers start from whatever
+the banks hold.
 
 - A header or credit-cell field carries the pending count of its pair, which
   is cleared at the launch (a release in the same cycle is kept). Its number is
@@ -186,9 +190,9 @@ Receiving credits
 
 Incoming fields are checked against the returned word of their pair.
 
-- A restart (a resync numbered 0) is always accepted. The word gets cum =
-  value, last_resync = value, seq = 0 and start = 1. The counter is not
-  changed.
+- A restart (a resync numbered 0) is always accepted. Its value is the
+  sender's number. The word gets seq = value (bits 14:0), cum = 0,
+  last_resync = 0 and start = 1. The counter is not changed.
 - While the word has no starting point (after the clear, before the first
   resync), a header or credit cell is accepted without a sequence check. The
   counter gets its credits, clipped at the limit, the word gets seq and cum +
@@ -281,12 +285,13 @@ group by software. While a group is in restart hold:
 
 - No header or credit cell is sent, and pending credits keep growing.
 - Data grants carry no field.
-- Each resync is sent as a restart, numbered 0 with value = cum. The freed
-  word is not changed except last_resync.
+- Each resync is sent as a restart, numbered 0, with the seq of the pair's
+  freed word as value. The freed word is not changed except last_resync.
 
 Restarts repeat with the resync rotation until software clears the hold. A
-restart that is lost is therefore sent again, and the headers that follow are
-numbered from 1, newer than the restart at the peer. Software clears the hold
+restart that is lost is therefore sent again, and the fields that follow are
+numbered on from the restart's number, so they are newer at the peer. Software
+clears the hold
 once the peer has received a restart on all pairs (the procedure is in
 *Madtom-CBFC Interface*, section Bring-up and restart). Because a restart does
 not carry pending credits, none of them is lost when the peer takes the restart
@@ -305,15 +310,18 @@ the limits are written after that. A limit written earlier would give credits
 that the next resync restores a second time.
 
 Credits that were pending at a side when its core was reset are lost to the
-peer's counters, and so are its headers that reach the peer after the restart
-(they are stale there). No resync brings them back, because both words restart
-from the same count.
+peer's counters, and so are its fields launched before the reset that reach the
+peer after the restart. The link layer can hold a header for the next data cell
+of its link across the reset, and that cell leaves only after the limits are
+written, well after the restarts. Every field launched before the reset is
+numbered at or before the restart's number, so it is stale at the peer, and
+every field launched after the restart is newer. No resync brings their credits
+back, because both words restart from a count of 0.
 
-A restart does not renumber the freed word. After a core reset the word starts
-at 0, and the headers that follow are newer at the peer. Restart hold set by
-software on a running link would make the peer judge later fields stale whenever
-the word's number is 16,384 or more. The hold is therefore set only by a core
-reset.
+A restart does not renumber the freed word. Restart hold set by software on a
+running link would make the peer take a count of 0 while the freed word's count
+goes on, and the first resync after the hold would restore that count a second
+time. The hold is therefore set only by a core reset.
 
 Latency and throughput
 ======================
