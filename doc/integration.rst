@@ -289,9 +289,11 @@ reset begins, so a pulse of one cycle resets the whole block.
        response is dropped. A write accepted before the reset is performed in
        full or not at all.
      - Credit state, configuration, limits and statistics. Credit traffic and
-       the cell bus go on undisturbed. A transfer offered in the first
-       ``axi_clk`` cycle after the reset waits until the reset has ended and is
-       then accepted.
+       the cell bus go on undisturbed. ``axi_rst_n`` has no minimum width. A
+       transfer offered at the earliest point that AXI allows after
+       ``axi_rst_n`` rises (its valid first high at the second ``axi_clk``
+       edge that samples the reset high) waits until the reset has ended and
+       is then accepted as usual, provided the core is ready.
 
 After ``axi_rst_n`` alone, software repeats every transfer whose response it
 did not receive. A repeated limit or register write leaves the same state as a
@@ -332,7 +334,10 @@ Software brings each group of the reset side back as follows.
      - For each link of the group, write 1 to the link's SEQ_FLAG bit, wait
        1 us and read the link's restart count (STATS kind 5). Read the count
        again until it has grown by at least 8, then read the SEQ_FLAG bit. If
-       the bit is set, repeat this step for the link.
+       the bit is set, repeat this step for the link. The peer's
+       RESYNC_DEADLINE must be at least the reset side's RESYNC_INTERVAL + 32,
+       or the deadline raises the flag in every window and this step never
+       ends.
    * - 4
      - reset side
      - Write 0 to the group's CONTROL bit. Headers and credit cells then carry
@@ -343,8 +348,11 @@ Software brings each group of the reset side back as follows.
      - Write the limits. If the peer was reset at the same time, write them at
        once. Otherwise keep them at 0 until the peer reports its receive
        buffers of the link empty and the link's clip count (STATS kind 4) on
-       the reset side has not grown for IDLE_TIME plus one round trip of the
-       link, then write them.
+       the reset side has not grown for the peer's IDLE_TIME plus one round
+       trip of the link, then write them. Credit cells must be on at the peer
+       during the wait (its IDLE_TIME not 0), or its pending credits for cells
+       sent before the reset come back only with its next headers, after the
+       limits are written, and are counted a second time.
    * - 6
      - reset side
      - Write RESYNC_INTERVAL back if step 2 changed it.

@@ -528,7 +528,9 @@ The resync requests of one group go round the pairs with the link fastest:
 then again from the start, beginning at (0, 0) after a core reset. A request is
 issued RESYNC_INTERVAL cycles after the previous resync of the group appeared on
 its ``credit_out``, and the first one RESYNC_INTERVAL cycles after the clear.
-Successive resyncs of a group therefore leave at least RESYNC_INTERVAL cycles
+A write of RESYNC_INTERVAL acts on the running count, so a value at or below
+the cycles already counted issues the request at once. While the register is 0,
+no cycles are counted. Successive resyncs of a group therefore leave at least RESYNC_INTERVAL cycles
 apart, and at most RESYNC_INTERVAL + 32 cycles apart.
 
 A link becomes due a credit cell IDLE_TIME cycles after its last data or
@@ -537,9 +539,10 @@ when it has pending credits and its group is not in restart hold. A resync cell
 does not restart that count, because it carries no pending credits. At the end
 of the reset all links count as having launched.
 
-The cell bus is a plain pipeline: ``cell_out`` and ``cell_out_valid`` in cycle c
-+ 2 equal ``cell_in`` and ``cell_in_valid`` in cycle c. It has no back pressure
-and does not wait for the SRAM clears.
+The cell bus is a two-stage pipeline. ``cell_out_valid`` in cycle c + 2 equals
+``cell_in_valid`` in cycle c, and ``cell_out`` equals ``cell_in`` of cycle c
+when that cell was valid. Otherwise ``cell_out`` holds the last valid cell's
+data. The bus has no back pressure and does not wait for the SRAM clears.
 
 Registers
 =========
@@ -633,7 +636,11 @@ keeps an expected priority for each link:
 - The deadline is checked in windows of RESYNC_DEADLINE x 16 cycles, common to
   all links of a group. A link that has received no resync in a window raises
   its flag at the end of the window. The first window starts when the ready
-  outputs rise.
+  outputs rise. Windows are counted in ticks of 16 cycles, and a window ends at
+  the first tick at which its length reaches the value in force, so a write
+  acts on the running window. While RESYNC_DEADLINE is 0 no window runs, and
+  the windows start again from the write of a value above 0. A resync that
+  arrives at the end of a window counts for that window only.
 
 Each raised flag also counts one event of kind 6 in the statistics of the link.
 
@@ -686,7 +693,7 @@ kind since the last core reset.
      - reads as 0
 
 Events are counted in accumulators first and reach the SRAM within one flush
-pass (504 cycles). The two halves of a count are read by separate accesses,
+pass (487 cycles). The two halves of a count are read by separate accesses,
 so a flush between them can carry into the high half. Software reads the high
 half, the low half and the high half again, and repeats when the high half has
 changed.
@@ -712,8 +719,8 @@ Core reset
 
 While ``core_rst_n`` is in effect, and then while the SRAMs are cleared:
 
-- ``s_ready`` and ``n_ready`` are low, ``s_credit_out`` and ``n_grant`` are
-  all zero, and ``cell_out_valid`` is low.
+- ``s_ready`` and ``n_ready`` are low, and ``s_credit_out`` and ``n_grant``
+  are all zero.
 - Fields, releases and requests are ignored.
 - The AXI4-Lite port accepts no new transfer (``axi_awready``, ``axi_wready``
   and ``axi_arready`` are low).
@@ -736,8 +743,9 @@ partitions and of their group logic until 8 cycles after a reset began. A
 reset of 8 cycles or more reaches them unchanged. The cell bus and the rest of
 the top follow ``core_rst_n`` without this hold.
 
-A cell at ``cell_in`` while the reset is in effect is dropped. The cell bus
-passes cells again from the cycle after the reset ends, without waiting for the
+A cell at ``cell_in`` while the reset is in effect is dropped, and
+``cell_out_valid`` is low while the reset is in effect. The cell bus passes
+cells again from the cycle after the reset ends, without waiting for the
 clears. The ingress block must send no cell while ``core_rst_n`` is low or in
 the D cycles after it rises.
 
@@ -759,9 +767,10 @@ its reset before that edge is not performed and gets no response. The credit
 state, the configuration and the SRAM contents are kept, and the credit traffic
 and the cell bus go on undisturbed.
 
-A transfer offered in the first ``axi_clk`` cycle after ``axi_rst_n`` rises
-waits until the reset has ended and is then accepted as usual, provided the
-core is ready.
+``axi_rst_n`` has no minimum width. A transfer offered at the earliest point
+that AXI allows after ``axi_rst_n`` rises (its valid first high at the second
+``axi_clk`` edge that samples the reset high) waits until the reset has ended
+and is then accepted as usual, provided the core is ready.
 
 Bring-up and restart
 ====================
@@ -778,7 +787,10 @@ follows.
    earlier events have been flushed, and read the link's restart count (kind 5).
    Wait until the count has grown by at least 8, then read the SEQ_FLAG bit
    again. If it is clear, the eight restarts were consecutive priorities and
-   each pair has had one. If it is set, start again from the clear.
+   each pair has had one. If it is set, start again from the clear. The peer's
+   RESYNC_DEADLINE must be at least this block's RESYNC_INTERVAL + 32, because
+   two resyncs of one link can leave up to 16 x (RESYNC_INTERVAL + 32) cycles
+   apart, and a shorter deadline raises the flag in every window.
 3. Write 0 to the group's CONTROL bit. Headers and credit cells then carry the
    pending credits, numbered on from the number that the restarts carried.
 4. Write the limits. When the peer was reset at the same time, its buffers are
@@ -786,7 +798,10 @@ follows.
    the peer's buffers can still hold cells sent before the reset. Keep the
    limits of the link at 0 until the peer reports those buffers empty and their
    credits have come back, which is when the link's clip count (kind 4) has
-   stopped growing for IDLE_TIME plus one link round trip. The returns that
+   stopped growing for the peer's IDLE_TIME plus one link round trip. Credit
+   cells must be on at the peer during the wait (its IDLE_TIME not 0), or its
+   pending credits for those cells come back only with its next headers, after
+   the limits are written, and are counted a second time. The returns that
    arrive meanwhile are clipped at the limit of 0 and counted. Then write the
    limits.
 
@@ -845,12 +860,15 @@ them.
    * - A resync request, a credit cell and a data grant on one link
      - The resync goes first, then the credit cell, then data, one cell per 16
        cycles on the link.
-   * - A raised sequence flag and a write of 1 to clear it in one cycle
-     - The flag stays set.
-   * - An AXI write and read of one register or SRAM word accepted together
-     - The write is performed first, and the read returns the written value.
+   * - A resync that raises a sequence flag, sampled at ``s_credit_in`` one
+       edge after the handshake edge of a write of 1 to that flag
+     - The flag stays set. A resync sampled earlier has its flag cleared by
+       the write, and one sampled later raises it after the clear.
+   * - A write and a read offered together
+     - The write is accepted first, and the read is accepted once no write is
+       waiting, so it returns the written value.
    * - A statistics flush and an AXI read of one word
      - The read returns the word as of its SRAM access. Events still in the
-       accumulator are not included. The SRAM port runs a frame of nine cycles
-       (four flush read-modify-writes, then one slot for an AXI read), so a
-       read waits at most nine cycles for its slot and never delays a flush.
+       accumulator are not included. The SRAM port runs a frame of 13 cycles
+       (six flush read-modify-writes, then one slot for an AXI read), so a
+       read waits less than 13 cycles for its slot and never delays a flush.

@@ -267,7 +267,7 @@ above zero and which are eligible. The highest priority wins (7 is highest), and
 within it the links are taken in round-robin order. A round-robin choice takes
 the first candidate at or after its pointer, in increasing order with
 wrap-around, and moves the pointer to the one after the winner. There is one
-data pointer per priority.
+data pointer per priority. A core reset sets every round-robin pointer to 1.
 
 A data grant decrements the counter and the request count of its pair. It
 carries the header of one priority of its link whose pending count is above
@@ -368,6 +368,65 @@ the grant at ``n_grant`` (pick stages, the partition's ``grant_out`` register
 and the top's port register). The field of a launch appears on ``s_credit_out``
 Q cycles after its grant appears on ``n_grant``. Both are listed in the table of
 figures below.
+
+The other inputs are counted in the same way, from the edge that samples them at
+the port, or from the handshake edge of a register or limit write. The figures
+follow from the stages and are fixed, except where the table says that they
+depend on the picker's choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Input
+     - Edge
+     - Effect
+   * - Request at ``n_request``
+     - 5
+     - request table
+   * -
+     - 7
+     - first pick that can grant it
+   * -
+     - 10
+     - that grant at ``n_grant``
+   * - Release at ``s_release_in``
+     - 4
+     - pending count
+   * -
+     - 7
+     - first header on ``s_credit_out`` that can carry it, when the launch has
+       already chosen its pair for earlier pending credits
+   * -
+     - 9
+     - first header that can carry it when its pair had no pending credits
+   * -
+     - 11
+     - first credit cell that can carry it, on a link idle for IDLE_TIME 1 (a
+       later credit cell depends on the link's idle count)
+   * - LIMIT write
+     - 6
+     - counter
+   * -
+     - 7
+     - eligibility (6 when the write leaves the counter at zero or below)
+   * -
+     - 12
+     - first grant at ``n_grant`` that the new credits allow
+   * - CONTROL or IDLE_TIME write
+     - 3
+     - register
+   * -
+     - 4
+     - the partitions' input registers, from which the picker and release
+       counter use it
+   * - RESYNC_INTERVAL write
+     - 3
+     - register, from which the resync timers use it
+
+With free links the resyncs of a group leave ``s_credit_out`` RESYNC_INTERVAL +
+8 cycles apart, and the first RESYNC_INTERVAL + 8 cycles after the first edge
+at which the ready outputs are high.
 
 Each copy admits 3.6 G cells/s, because each of the four partitions launches one
 cell per cycle at 0.9 GHz. One cell per link per 16 cycles on 16 links is one
@@ -485,9 +544,10 @@ Top:
 
 An accumulator must count the events of one pass of the flush without losing
 any. Each statistics SRAM holds 224 words (32 links by 7 kinds). Its port runs a
-frame of nine cycles with four read-modify-writes and one slot for an AXI read,
-so a pass takes 504 cycles. A link can raise one event of a kind per cycle, so
-9-bit accumulators (512) are enough. They run free, and the flush carries into
+frame of 13 cycles with six read-modify-writes and one slot for an AXI read. The
+224 words take 37 frames and two more reads, so a word is flushed again at most
+487 cycles after its last flush. A link can raise one event of a kind per cycle,
+so 9-bit accumulators (512) are enough. They run free, and the flush carries into
 the upper bits of the SRAM word whenever an accumulator has wrapped since the
 last pass. The accumulators are the largest item of the top.
 
@@ -536,10 +596,10 @@ because each of the 128-entry arrays has its own write selection.
      - 0
    * - D for ``core_rst_n``, port to the last flop (``core_clk`` edges)
      - 6
-     -
+     - 7
    * - D for ``axi_rst_n``, port to the last flop (``axi_clk`` edges)
      - 2
-     -
+     - 2
 
 Floorplan
 =========
