@@ -33,7 +33,7 @@ remove_fillers
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 foreach {layer adjustment} $route_layer_adjustments {
@@ -138,12 +138,14 @@ foreach inst [$block getInsts] {
 puts "eco drivers sized up: $upsized, loads not read: $unread"
 hold_leftovers
 
-# only new and resized cells may move while legalizing
+# only new, resized and moved cells may move while legalizing. the repair's own placement of a new buffer can
+# shift a neighbour by a site, and a neighbour locked there overlapped it (two cells in the shift pass of top-046)
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] ||
+      [dict get $masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -68,7 +68,7 @@ for {set round 1} {$round <= 5} {incr round} {
   remove_fillers
   set masters [dict create]
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
 
@@ -133,12 +133,13 @@ for {set round 1} {$round <= 5} {incr round} {
   puts "eco slew, round $round: [dict size $slow_nets] nets over $slew_limit ps, $sized drivers sized up, $buffered repeaters,\
     [llength $left] left: [lrange $left 0 9]"
 
-  # only new and resized cells may move while legalizing
+  # only new, resized and moved cells may move while legalizing
   set locked {}
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] ||
+        [dict get $masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
