@@ -345,8 +345,10 @@ Software brings each group of the reset side back as follows.
        carried.
    * - 5
      - reset side
-     - Write the limits. If the peer was reset at the same time, write them at
-       once. Otherwise keep them at 0 until the peer reports its receive
+     - Write the limits. If the peer was reset at the same time, write them
+       once this block has confirmed the peer's restarts as in step 3, as in
+       the procedure for bringing a link back whole below. Otherwise keep them
+       at 0 until the peer reports its receive
        buffers of the link empty and the link's clip count (STATS kind 4) on
        the reset side has not grown for the peer's IDLE_TIME plus one round
        trip of the link, then write them. Credit cells must be on at the peer

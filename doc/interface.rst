@@ -355,7 +355,8 @@ The same 48-bit format is used on ``s_credit_in``, ``s_credit_out``,
    * - 38:15
      - value
      - credits returned (header, credit cell), cumulative count (resync) or
-       the pair's sequence number (restart)
+       the pair's sequence number (restart, in bits 14:0 with bits 23:15
+       zero)
    * - 14:0
      - seq
      - sequence number of the pair, 1 to 32,767, 0 for a restart
@@ -762,7 +763,9 @@ are idle and no transfer is accepted. A response outstanding at the reset is
 dropped. A write accepted before the reset is performed in full (register or
 SRAM word and, for a limit, the partition's limit) or not at all. A transfer is
 taken with the address and data that are offered at its handshake edge, and
-only when its valids are high there. A transfer whose valids the master drops in
+only when its valids (both, for a write) are high there. The channel takes
+them from the pins into its command register, beside the pins. A transfer whose
+valids the master drops in
 its reset before that edge is not performed and gets no response. The credit
 state, the configuration and the SRAM contents are kept, and the credit traffic
 and the cell bus go on undisturbed.
@@ -794,7 +797,10 @@ follows.
 3. Write 0 to the group's CONTROL bit. Headers and credit cells then carry the
    pending credits, numbered on from the number that the restarts carried.
 4. Write the limits. When the peer was reset at the same time, its buffers are
-   empty and the limits can be written at once. When this block alone was reset,
+   empty, and the limits can be written once step 2, run at this block, has
+   confirmed the peer's restarts on all pairs of the link. A header that the
+   peer's link layer held across the reset and that arrives before them would
+   otherwise be taken without a check. When this block alone was reset,
    the peer's buffers can still hold cells sent before the reset. Keep the
    limits of the link at 0 until the peer reports those buffers empty and their
    credits have come back, which is when the link's clip count (kind 4) has
@@ -856,7 +862,8 @@ them.
        credits are already in the resync's count.
    * - A restart and a field that the far block launched before its reset
      - The field is numbered at or before the restart's number and is stale,
-       whenever it arrives. The fields launched after the restart are newer.
+       when it arrives after the restart and fewer than 16,384 fields of its
+       pair left after it. The fields launched after the restart are newer.
    * - A resync request, a credit cell and a data grant on one link
      - The resync goes first, then the credit cell, then data, one cell per 16
        cycles on the link.

@@ -181,9 +181,11 @@ its pending count.
 A resync carries count and number as of its launch cycle, and no field of its
 pair that is numbered later leaves the block before it. The link layer may hold
 a header for the next cell of its link while credit and resync cells of other
-pairs go ahead, but it keeps the order of the fields of each pair. A resync
-that passed a held header of its own pair would be counted as a gap, and the
-header as stale.
+pairs go ahead, but it keeps the order of the fields of each pair that the
+block launched since its last core reset. A resync that passed a held header of
+its own pair would be counted as a gap, and the header as stale. A header held
+across a core reset of the block can leave after the block's restarts (see
+Restart).
 
 Receiving credits
 -----------------
@@ -258,7 +260,8 @@ launches exactly one cell per cycle when all links have work.
 
 Control cells go ahead of data. When an available link has the pending resync
 request, the resync cell is launched. Otherwise a credit cell is launched on an
-available link that has had no launch for at least the idle time, has some
+available link that has had no data or credit-cell launch for at least the
+idle time, has some
 pending credits and whose group is not in restart hold, with the links taken in
 round-robin order. Otherwise the picker grants data.
 
@@ -299,7 +302,9 @@ without restoring.
 
 Software counts only restarts that were sent after the reset it is confirming.
 A restart still in flight across a second reset would otherwise clear the hold
-too early, and the next field would be judged against the old word.
+too early. The peer's word would then keep the count of any fields sent between
+the two resets, and its later resyncs would read as errors and restore
+nothing.
 
 A side whose core was reset has counters at zero, while the peer's buffers may
 still hold cells that it sent before the reset. Their credits come back as
@@ -312,11 +317,17 @@ that the next resync restores a second time.
 Credits that were pending at a side when its core was reset are lost to the
 peer's counters, and so are its fields launched before the reset that reach the
 peer after the restart. The link layer can hold a header for the next data cell
-of its link across the reset, and that cell leaves only after the limits are
-written, well after the restarts. Every field launched before the reset is
-numbered at or before the restart's number, so it is stale at the peer, and
-every field launched after the restart is newer. No resync brings their credits
-back, because both words restart from a count of 0.
+of its link across the reset, which can leave long after the restarts. A launch
+whose field leaves the block always completes the write of its freed word, even
+when a reset begins in between, so every field launched before the reset is
+numbered at or before the restart's number. Such a field that arrives after
+the restart is stale at the peer, within the newer window of 16,383 fields of
+its pair, and every field launched after the restart is newer. No resync brings
+their credits back, because both words restart from a count of 0. A field that
+arrives before the restart is judged against the old word, and one that
+arrives while the peer's word has no starting point is taken without a check,
+so a peer that was reset as well writes its limits only once it has received
+the restarts (*Madtom-CBFC Interface*, section Bring-up and restart).
 
 A restart does not renumber the freed word. Restart hold set by software on a
 running link would make the peer take a count of 0 while the freed word's count
