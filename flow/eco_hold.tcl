@@ -55,9 +55,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 40 -skip_cell_mo
 # endpoints that the repair left within 4 ps get a buffer in front of the pin each round, where setup allows
 # it; sign-off read up to 2.6 ps less hold than this session after extraction, and an sram data pin or an input
 # timed against the mean arrival takes several rounds, since it needs 50 to 100 ps. an endpoint whose worst
-# hold path starts at an input port keeps 16 ps: there sign-off's own extraction and reference register read
-# 10.4 ps less than this session (cell_in[623] into the cell bus first stage, -7.6 ps against +2.8 ps at FF)
-set eco_input_margin 16
+# hold path starts at an input port keeps 28 ps: this session's two corners put the mean arrival, which the
+# input delays follow, later than sign-off's one corner does, and with its own extraction sign-off read up to
+# 21 ps less (cell_in[122] into the cell bus first stage on top-046, reference register 20 ps earlier and
+# -4.9 ps against +13.0 ps at FF, with the 16 ps that had served before)
+set eco_input_margin 28
 # the shift pass keeps the common margin at inputs: there the functional pass's floor is already in place, and
 # three more cells on each cell bus input cost 20 ps of setup in the functional mode at sign-off
 if {[string match *_shift.sdc $::env(SDC_FILE)]} {
