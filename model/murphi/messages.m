@@ -242,9 +242,11 @@ begin
   elsif f.sequence = 0 then
     error "header or credit cell with the restart number";
 
+  -- The first resync takes over number and count, so the model keeps both at
+  -- 0 until then.
   elsif !returned[p].start then
-    returned[p].sequence := f.sequence;
     if f.kind = resync then
+      returned[p].sequence := f.sequence;
       assert draining[p] | lost[p] = 0 "starting point taken over lost credits";
       returned[p].start := true;
       returned[p].cumulative := f.value;
@@ -253,6 +255,7 @@ begin
       endif;
     else
       apply_return(p, f.value);
+      returned[p].cumulative := 0;
     endif;
 
   else
@@ -331,7 +334,7 @@ ruleset p: pair_t do
         lost[p] := lost[p] + wire[p].entry[i].value;
       endif;
       remove_field(p, i);
-      missed[p] := true;
+      missed[p] := returned[p].start;
     end;
   endruleset;
 
@@ -427,6 +430,16 @@ rule "software clears the restart hold"
 ==>
 begin
   hold := false;
+
+  -- the confirmations matter again only after the next reset
+  for p: pair_t do
+    restarted[p] := false;
+    for i: 0..QUEUE_DEPTH-1 do
+      if i < wire[p].count & wire[p].entry[i].kind = resync & wire[p].entry[i].sequence = 0 then
+        wire[p].entry[i].fresh := false;
+      endif;
+    endfor;
+  endfor;
 end;
 
 startstate "both sides after reset"
