@@ -1,6 +1,6 @@
 const
   FULL_LIMIT: 2;
-  SEQUENCE_COUNT: 6;
+  SEQUENCE_COUNT: 5;
   NEWER_WINDOW: 2;
   COUNT_MODULUS: 8;
   QUEUE_DEPTH: 2;
@@ -9,6 +9,7 @@ const
   RESTORE_CLIPPED: true;
   GAP_FROM_NEXT: true;
   PAIR_ORDER_KEPT: true;
+  NUMBERS_KEPT: true;
 
 type
   pair_t: 0..1;
@@ -21,7 +22,10 @@ type
     kind: kind_t;
     value: count_t;
     sequence: sequence_t;
+    number: sequence_t;
     fresh: boolean;
+    after_reset: boolean;
+    overtaken: boolean;
   end;
 
   queue_t: record
@@ -50,6 +54,7 @@ var
   -- link
   cells: array [pair_t] of credit_t;
   wire: array [pair_t] of queue_t;
+  reset_since_launch: array [pair_t] of boolean;
 
   -- side B
   buffers: array [pair_t] of credit_t;
@@ -110,7 +115,7 @@ var total: 0..QUEUE_DEPTH * FULL_LIMIT;
 begin
   total := 0;
   for i: 0..QUEUE_DEPTH-1 do
-    if i < wire[p].count & wire[p].entry[i].kind != resync then
+    if i < wire[p].count & wire[p].entry[i].kind != resync & !wire[p].entry[i].overtaken then
       total := total + wire[p].entry[i].value;
     endif;
   endfor;
@@ -135,22 +140,60 @@ begin
   if i = 0 then
     return true;
   endif;
+
+  -- a field sent after a reset of side B passing headers held from before it
+  if wire[p].entry[i].after_reset
+     & forall j: 0..QUEUE_DEPTH-1 do j >= i | wire[p].entry[j].kind = header endforall then
+    return true;
+  endif;
+
   -- a control cell passing a held header of its own pair
   return !PAIR_ORDER_KEPT & wire[p].entry[0].kind = header & wire[p].entry[i].kind != header;
+end;
+
+-- A header held across a reset of side B must reach side A before its pair
+-- is numbered out of the range in which it is still judged stale.
+function held_in_range(p: pair_t; s: sequence_t): boolean;
+begin
+  return forall i: 0..QUEUE_DEPTH-1 do
+    i >= wire[p].count | wire[p].entry[i].sequence = 0
+    | distance(s, wire[p].entry[i].sequence) < SEQUENCE_COUNT - NEWER_WINDOW
+  endforall;
 end;
 
 function within_window(p: pair_t; i: 0..QUEUE_DEPTH-1): boolean;
 var s: sequence_t;
 begin
   s := wire[p].entry[i].sequence;
-  if !returned[p].start | s = 0 then
+  if !returned[p].start | s = 0 | wire[p].entry[i].overtaken then
     return true;
   endif;
   return distance(next_sequence(s), returned[p].sequence) <= NEWER_WINDOW;
 end;
 
-procedure remove_field(p: pair_t; i: 0..QUEUE_DEPTH-1);
+-- Only a held header can be passed, so a reset counts only behind one. The
+-- others are cleared to keep one state for each order that can still happen.
+procedure forget_resets(p: pair_t);
+var header_ahead: boolean;
 begin
+  header_ahead := false;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < wire[p].count then
+      if !header_ahead then
+        wire[p].entry[i].after_reset := false;
+      endif;
+      header_ahead := header_ahead | wire[p].entry[i].kind = header;
+    endif;
+  endfor;
+  if !header_ahead then
+    reset_since_launch[p] := false;
+  endif;
+end;
+
+procedure remove_field(p: pair_t; i: 0..QUEUE_DEPTH-1);
+var reset_before: boolean;
+begin
+  reset_before := wire[p].entry[i].after_reset;
   for j: 0..QUEUE_DEPTH-2 do
     if j >= i & j + 1 < wire[p].count then
       wire[p].entry[j] := wire[p].entry[j + 1];
@@ -158,21 +201,34 @@ begin
   endfor;
   wire[p].count := wire[p].count - 1;
   undefine wire[p].entry[wire[p].count];
+
+  -- a reset before the removed field still separates its neighbours
+  if i < wire[p].count then
+    wire[p].entry[i].after_reset := wire[p].entry[i].after_reset | reset_before;
+  else
+    reset_since_launch[p] := reset_since_launch[p] | reset_before;
+  endif;
+  forget_resets(p);
 end;
 
-procedure push_field(p: pair_t; kind: kind_t; value: count_t; s: sequence_t);
+procedure push_field(p: pair_t; kind: kind_t; value: count_t; s: sequence_t; number: sequence_t);
 begin
   wire[p].entry[wire[p].count].kind := kind;
   wire[p].entry[wire[p].count].value := value;
   wire[p].entry[wire[p].count].sequence := s;
-  if kind = resync & s = 0 then
-    wire[p].entry[wire[p].count].fresh := true;
-  endif;
+  wire[p].entry[wire[p].count].number := number;
+  wire[p].entry[wire[p].count].fresh := kind = resync & s = 0;
+  wire[p].entry[wire[p].count].after_reset := reset_since_launch[p];
+  wire[p].entry[wire[p].count].overtaken := false;
   wire[p].count := wire[p].count + 1;
+  reset_since_launch[p] := false;
 end;
 
 -- Counts are compared only as differences, so every count of a pair is
 -- shifted to put the returned word at 0. This keeps one state per offset.
+-- Under kept numbers a restart carries a number, and both sides set the count
+-- to 0. The model still puts the sender's count in the restart's value, so
+-- that the two zeros stay equal after the shift.
 procedure normalize(p: pair_t);
 var base: count_t;
 begin
@@ -228,7 +284,11 @@ var d: sequence_t;
 begin
   if f.kind = resync & f.sequence = 0 then
     returned[p].start := true;
-    returned[p].sequence := 0;
+    if NUMBERS_KEPT then
+      returned[p].sequence := f.number;
+    else
+      returned[p].sequence := 0;
+    endif;
     returned[p].cumulative := f.value;
     if f.fresh then
       restarted[p] := true;
@@ -258,9 +318,13 @@ begin
       returned[p].cumulative := 0;
     endif;
 
+  elsif f.overtaken then
+    d := distance(f.sequence, returned[p].sequence);
+    assert d = 0 | d > NEWER_WINDOW "field launched before the restart applied after it";
+
   else
     d := distance(f.sequence, returned[p].sequence);
-    assert d >= 1 & d <= NEWER_WINDOW "stale field on a link that keeps the order of a pair";
+    assert d >= 1 & d <= NEWER_WINDOW "later field dropped as stale";
     if GAP_FROM_NEXT then
       assert f.sequence = next_sequence(returned[p].sequence) | missed[p] "gap without a lost field";
     else
@@ -277,7 +341,10 @@ begin
     endif;
   endif;
 
-  missed[p] := false;
+  -- a stale field leaves the loss of a later one in place
+  if !f.overtaken then
+    missed[p] := false;
+  endif;
 end;
 
 ruleset p: pair_t do
@@ -320,6 +387,18 @@ ruleset p: pair_t do
     var f: field_t;
     begin
       f := wire[p].entry[i];
+
+      -- the credits of headers passed by a field that side A takes are lost
+      for j: 0..QUEUE_DEPTH-1 do
+        if j < i & !wire[p].entry[j].overtaken then
+          wire[p].entry[j].overtaken := true;
+          if !draining[p] & wire[p].entry[j].kind != resync then
+            deficit[p] := deficit[p] + wire[p].entry[j].value;
+          endif;
+          wire[p].entry[j].value := 0;
+        endif;
+      endfor;
+
       remove_field(p, i);
       receive(p, f);
       normalize(p);
@@ -330,11 +409,13 @@ ruleset p: pair_t do
       p = 0 & deliverable(p, i) & within_window(p, i)
     ==>
     begin
-      if wire[p].entry[i].kind != resync & !draining[p] then
-        lost[p] := lost[p] + wire[p].entry[i].value;
+      if !wire[p].entry[i].overtaken then
+        if wire[p].entry[i].kind != resync & !draining[p] then
+          lost[p] := lost[p] + wire[p].entry[i].value;
+        endif;
+        missed[p] := returned[p].start;
       endif;
       remove_field(p, i);
-      missed[p] := returned[p].start;
     end;
   endruleset;
 
@@ -353,11 +434,12 @@ ruleset p: pair_t do
   ruleset kind: kind_t do
     rule "launch header or credit cell"
       (kind = header | kind = credit_cell & !PAIR_ORDER_KEPT) & !hold & pending[p] > 0 & wire[p].count < depth(p)
+      & held_in_range(p, next_sequence(freed[p].sequence))
     ==>
     var s: sequence_t;
     begin
       s := next_sequence(freed[p].sequence);
-      push_field(p, kind, pending[p], s);
+      push_field(p, kind, pending[p], s, 0);
       freed[p].sequence := s;
       freed[p].cumulative := (freed[p].cumulative + pending[p]) % COUNT_MODULUS;
       pending[p] := 0;
@@ -365,15 +447,17 @@ ruleset p: pair_t do
   endruleset;
 
   rule "launch resync"
-    wire[p].count < depth(p)
+    wire[p].count < depth(p) & (hold | held_in_range(p, next_sequence(freed[p].sequence)))
   ==>
   var s: sequence_t;
   begin
-    if hold then
-      push_field(p, resync, freed[p].cumulative, 0);
+    if hold & NUMBERS_KEPT then
+      push_field(p, resync, freed[p].cumulative, 0, freed[p].sequence);
+    elsif hold then
+      push_field(p, resync, freed[p].cumulative, 0, 0);
     else
       s := next_sequence(freed[p].sequence);
-      push_field(p, resync, freed[p].cumulative, s);
+      push_field(p, resync, freed[p].cumulative, s, 0);
       freed[p].sequence := s;
     endif;
   end;
@@ -411,9 +495,13 @@ begin
       deficit[p] := deficit[p] + pending[p];
     endif;
     pending[p] := 0;
-    freed[p].sequence := 0;
+    if !NUMBERS_KEPT then
+      freed[p].sequence := 0;
+    endif;
     freed[p].cumulative := 0;
     restarted[p] := false;
+    reset_since_launch[p] := true;
+    forget_resets(p);
 
     -- software counts only restarts sent after the reset
     for i: 0..QUEUE_DEPTH-1 do
@@ -454,6 +542,7 @@ begin
     cells[p] := 0;
     wire[p].count := 0;
     undefine wire[p].entry;
+    reset_since_launch[p] := false;
     buffers[p] := 0;
     pending[p] := 0;
     freed[p].sequence := 0;
