@@ -41,6 +41,84 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
+# the tree's balance is judged on placement estimates, and on top-046 the routed cell bus stages came out 35 to
+# 60 ps earlier than that, 117 ps before the top's latest register against the skew limit of 100 ps. in the
+# functional pass a gate whose registers' mean lies more than clock_skew_aim before the latest register takes
+# delay buffers in front of its clock pin, and an ungated register more than clock_skew_single before it takes a
+# buffer of its own, before the hold repair sees the new arrivals
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set clock_skew_aim 90
+set clock_skew_single 95
+if {![string match *_shift.sdc $::env(SDC_FILE)] && [info exists clock_balance_buffer]} {
+  set latest 0.0
+  set gates [dict create]
+  set ungated {}
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] || ([$master isBlock] && ![dict exists $tree_macro_pins [$master getName]])} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set gate [clock_gate_of $iterm]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] $arrival
+    } else {
+      lappend ungated [list $pin $arrival]
+    }
+  }
+  set threshold [expr {$latest - $clock_skew_aim}]
+  set inserted 0
+  dict for {name arrivals} $gates {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$mean >= $threshold} {
+      continue
+    }
+    set count [expr {max(1, int(($threshold - $mean) / $clock_balance_step + 0.5))}]
+    set gate [$block findInst $name]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
+        -location [lmap value [$gate getLocation] {microns $value}] -buffer_name clkdelay -net_name clkdelay_net
+      incr inserted
+    }
+    puts [format "clock skew: gate %s, mean %.1f ps against %.1f ps, %d buffers" $name $mean $threshold $count]
+  }
+  foreach entry $ungated {
+    lassign $entry pin arrival
+    if {$arrival < $latest - $clock_skew_single} {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pin \
+        -location [lmap value [$inst getLocation] {microns $value}] -buffer_name clkdelay -net_name clkdelay_net
+      incr inserted
+      puts [format "clock skew: register %s at %.1f ps, 1 buffer" [get_full_name $pin] $arrival]
+    }
+  }
+  puts [format "clock skew: latest register %.1f ps, %d delay buffers" $latest $inserted]
+}
+
 # transitions that the routed wires broke, then hold repair on the routed wires; cells stay where they are,
 # setup is kept. the parasitics are sign-off's own, so a small margin serves: at 20 ps the repair buffered
 # over a thousand nets, and the rows about the top region's clock band could not place them near their
