@@ -275,3 +275,104 @@ records. Rows T1 to T7 give the findings. Figures name their layouts.
      - minor
      - Recomputed for 192.24 x 90.72 um.
      - none (text)
+
+Faults after release 1.1 and review of the mended rules
+========================================================
+
+Three faults were found in the signed-off design of release 1.1, each with a
+legal input that it handled wrongly (rows U1 to U3). The rules that mend them
+changed the protocol, and they were reviewed in the same way, against the
+requirements and the plan (rows U4 to U10). U9 and U10 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The far block is reset alone, and its link layer holds a header numbered
+       1000 across the reset. After its restart (numbered 0) the header is
+       taken as newer, moves the word to 1000, and every later field of the
+       pair is stale, the next resync included, so the pair drains and stops.
+     - serious
+     - Freed words keep their numbers through the clear, and a restart carries
+       the pair's number. The receiver takes it with a count of 0, so a field
+       launched before the reset is stale after the restart.
+     - messages model, ``+test=restart_number``
+   * - U2
+     - IDLE_TIME 255 and RESYNC_INTERVAL 4: resyncs launch on every link at
+       most every 192 cycles and restart its idle count, so no link becomes
+       due a credit cell. Four released credits of (3, 2) never leave, and
+       the pair stops after 4 of its 8 cells.
+     - serious
+     - A resync launch leaves the idle count running. Only data and
+       credit-cell launches restart it.
+     - ``+test=idle_credit``
+   * - U3
+     - A write offered at a0 and withdrawn by a master in reset at a1 is
+       performed at the handshake edge with the address and data that the
+       master drove in the reset (LIMIT of link 40, priority 6 reads 1000).
+     - serious
+     - The channel takes address and data from the pins at the handshake edge,
+       and drops the transfer when the valids are low there. Reads alike.
+     - ``+test=axi_withdraw``
+   * - U4
+     - A header held across a reset is stale after the restart only while
+       fewer than 16,384 fields of its pair leave after it. A pair with no
+       data cells that sends 16,385 credit cells and resyncs first (about
+       0.58 ms) takes the held header as newer.
+     - minor
+     - None in the design. It is the newer window of every held field, and
+       the documents now state the bound.
+     - none (text)
+   * - U5
+     - The Specification said that the link layer keeps the order of each
+       pair, which the held header across a reset breaks. With both blocks
+       reset together, a held header that reaches a word without a starting
+       point before the restart is taken without a check, and a limit written
+       at once counts it on top.
+     - serious
+     - The order holds among fields launched since the block's last core
+       reset. A peer reset at the same time writes its limits once it has
+       confirmed the restarts.
+     - none (procedure text)
+   * - U6
+     - The Picker section still said that any launch restarts the idle count.
+     - minor
+     - It says data or credit-cell launch.
+     - none (text)
+   * - U7
+     - At IDLE_TIME 32 on a fully loaded link, a credit cell follows each
+       resync 16 cycles later, since the link has had no data launch for 32
+       cycles. Data grants fall below the 3.55 per ns of the Specification.
+     - minor
+     - The figure is restated from the workload run. The launch rate stays one
+       cell per cycle.
+     - ``+test=workload``
+   * - U8
+     - The AXI channel's command register now takes address and data from the
+       pins, where the documents said every input has a port register.
+     - minor
+     - The Interface says so. The channel lies in the west region beside the
+       AXI pins.
+     - none (text)
+   * - U9
+     - Bring-up step 4 writes the limits once the clip count is quiet, but a
+       credit cell lost during the drain is restored by the next resync after
+       the limit write: 14 credits for 10 buffers. The Specification's own
+       condition, a resync of the pair since the drain, is safe.
+     - serious
+     - Open. The Interface's procedure does not yet say how software sees
+       that a resync of every pair has arrived since the drain.
+     - none
+   * - U10
+     - The integration notes say that the peer's sequence check takes the first
+       restart of a link without raising its flag. After a second reset, whose
+       first restart follows a restart, the flag rises and the step repeats.
+     - minor
+     - Open.
+     - none

@@ -443,10 +443,13 @@ Each copy admits 3.6 G cells/s, because each of the four partitions launches one
 cell per cycle at 0.9 GHz. One cell per link per 16 cycles on 16 links is one
 launch per cycle, and the picker must not lose a slot. Resync and credit cells
 take slots from data. At the resync interval's reset value of 64 cycles, about
-one slot in 70 carries a resync, and data grants alone reach about 3.55 cells
-per ns. A pair of a partition then gets a resync once in about 9,000 cycles (10
-us), and a link once in about 1,150 cycles, well inside the deadline's reset
-value of 4,096 cycles.
+one slot in 70 carries a resync. At the idle time's reset value of 32 cycles, a
+fully loaded link whose slot went to a resync has had no data launch for 32
+cycles at its next slot, so a credit cell takes that slot as well when the link
+has pending credits, and data grants alone reach about 3.51 cells per ns
+(3.5145 in the workload run). A pair of a partition then gets a resync once in
+about 9,000 cycles (10 us), and a link once in about 1,150 cycles, well inside
+the deadline's reset value of 4,096 cycles.
 
 Sizes
 =====

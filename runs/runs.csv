@@ -100,3 +100,9 @@ top-eco-33,2026-12-22,cbfc_top,6_eco (slew pass buffers gates it cannot size and
 lg-022,2026-12-22,cbfc_link_group,5_final (lanes 1.5 um from the edges),42.7,0.0,10.0,6 (global route overflow tracks),0,10081.2
 top-045,2026-12-22,cbfc_top,5_final (with lg-022; east spans end on their lanes),63.6,0.0,-102.7,1 (global route overflow tracks),0,79979.1
 top-eco-34,2026-12-22,cbfc_top,6_eco (with top-045),46.7,0.0,3.5,not recorded (incremental),0,80553.7
+lg-023,2026-12-23,cbfc_link_group,5_final (kept numbers across a core reset; idle count of data and credit-cell launches),51.9,0.0,10.5,15 (global route overflow tracks),0,10199.7
+top-046,2026-12-23,cbfc_top,5_final (with lg-023; AXI transfer taken at its handshake edge),18.0,0.0,-8.9,11 (global route overflow tracks),0,80359.5
+top-eco-35,2026-12-23,cbfc_top,6_eco stopped in the shift pass (placement check: two cells shifted by the repair overlapped locked neighbours),16.5,0.0,2.9,not recorded (incremental),7,80475.3
+top-eco-36,2026-12-23,cbfc_top,6_eco (moved cells legalized; sign-off hold at FF -4.9 ps func and -6.8 ps shift on cell bus inputs),13.7,0.0,4.0,not recorded (incremental),0,80486.4
+top-eco-37,2026-12-23,cbfc_top,6_eco (input hold margin 28 ps; sign-off slack passes; clock tree script 117.0 ps of skew),15.5,0.0,4.0,not recorded (incremental),0,80525.0
+top-eco-38,2026-12-23,cbfc_top,6_eco (19 clock delay buffers at early gates and registers; skew 94.0 ps top and 99.6 ps flat),12.8,0.0,4.0,not recorded (incremental),0,80549.3
