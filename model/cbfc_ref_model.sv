@@ -88,9 +88,10 @@ package cbfc_ref_model;
   int    limit [ALL_PAIRS];
   word_t returned [ALL_PAIRS];
 
-  // sender side
+  // sender side; a freed word's number is learnt from the first field of its pair after power-up
   int    pending [ALL_PAIRS];
   word_t freed [ALL_PAIRS];
+  bit    freed_known [ALL_PAIRS];
 
   // statistics and registers
   longint unsigned statistics [ALL_LINKS][STATISTIC_KINDS];
@@ -103,13 +104,23 @@ package cbfc_ref_model;
   bit        priority_known [ALL_LINKS];
   bit        last_was_restart [ALL_LINKS];
 
+  function automatic void power_up();
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      freed[pair] = '0;
+      freed_known[pair] = 0;
+    end
+  endfunction
+
+  // the bank clear keeps the freed numbers
   function automatic void reset_core();
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
       counter[pair] = 0;
       limit[pair] = 0;
       returned[pair] = '0;
       pending[pair] = 0;
-      freed[pair] = '0;
+      freed[pair].cumulative = '0;
+      freed[pair].last_resync = '0;
+      freed[pair].start = 0;
     end
     for (int link = 0; link < ALL_LINKS; link++) begin
       for (int kind = 0; kind < STATISTIC_KINDS; kind++)
@@ -151,9 +162,9 @@ package cbfc_ref_model;
     value = field_value(field);
 
     if (kind == KIND_RESYNC && sequence_number == 0) begin
-      word.cumulative = value;
-      word.last_resync = value;
-      word.sequence_number = 0;
+      word.cumulative = '0;
+      word.last_resync = '0;
+      word.sequence_number = value[14:0];
       word.start = 1;
       result.events[EVENT_RESTART] = 1;
     end
@@ -254,22 +265,43 @@ package cbfc_ref_model;
     return make_field(kind, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, value, word.sequence_number);
   endfunction
 
-  // a resync carries the cumulative count and leaves pending alone
+  // a resync carries the cumulative count and leaves pending alone; a restart carries the number reached
   function automatic logic [47:0] launch_resync(int pair, bit hold);
     word_t word;
     logic [14:0] sequence_number;
+    logic [23:0] value;
 
     word = freed[pair];
     if (hold) begin
       sequence_number = 0;
+      value = {9'd0, word.sequence_number};
     end
     else begin
       sequence_number = next_sequence(word.sequence_number);
       word.sequence_number = sequence_number;
+      value = word.cumulative;
     end
     word.last_resync = word.cumulative;
     freed[pair] = word;
-    return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, word.cumulative, sequence_number);
+    return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, value, sequence_number);
+  endfunction
+
+  function automatic logic [14:0] previous_sequence(logic [14:0] sequence_number);
+    previous_sequence = (sequence_number == 15'd1) ? 15'h7fff : sequence_number - 15'd1;
+  endfunction
+
+  // first field of a pair after power-up: take its number as the word's, so that the field is checked against it
+  function automatic void learn_number(int pair, logic [47:0] field);
+    logic [23:0] value;
+
+    if (freed_known[pair] || field_kind(field) == KIND_IDLE)
+      return;
+    value = field_value(field);
+    if (field_kind(field) == KIND_RESYNC && field_sequence(field) == 0)
+      freed[pair].sequence_number = value[14:0];
+    else
+      freed[pair].sequence_number = previous_sequence(field_sequence(field));
+    freed_known[pair] = 1;
   endfunction
 
   // sequence check of incoming resyncs; returns 1 for an out-of-turn resync

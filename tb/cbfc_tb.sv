@@ -505,6 +505,7 @@ module cbfc_tb;
       cell_history[h] = '0;
       cell_valid_history[h] = 0;
     end
+    cbfc_ref_model::power_up();
     reset_bench_model();
     reset_peer_all();
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
@@ -1228,6 +1229,7 @@ module cbfc_tb;
     snapshot_grant = grant_history[g][slot(e - SNAPSHOT_AFTER_PICK + GRANT_PORT)];
     snapshot_field = credit_out_history[g][slot(e - SNAPSHOT_AFTER_PICK + FIELD_PORT)];
     if (e >= model_reset_edge && e - SNAPSHOT_AFTER_PICK < model_blind_until) begin
+      follow_number(g, snapshot_field);
       snapshot_grant = '0;
       snapshot_field = '0;
     end
@@ -1539,6 +1541,7 @@ module cbfc_tb;
       pass("header_missing");
       pair = link * PRIORITIES + choice;
       header_pointer[link] = choice;
+      cbfc_ref_model::learn_number(pair_of(g, field_link(launched), field_priority(launched)), launched);
       expected = cbfc_ref_model::launch_credit_field(pair, KIND_HEADER);
       last_snapshot_pair[g] = pair;
       last_snapshot_edge[g] = pick + SNAPSHOT_AFTER_PICK;
@@ -1574,6 +1577,7 @@ module cbfc_tb;
       end
       pair = link * PRIORITIES + choice;
       header_pointer[link] = choice;
+      cbfc_ref_model::learn_number(pair_of(g, field_link(launched), field_priority(launched)), launched);
       expected = cbfc_ref_model::launch_credit_field(pair, KIND_CREDIT);
       last_snapshot_pair[g] = pair;
       last_snapshot_edge[g] = pick + SNAPSHOT_AFTER_PICK;
@@ -1590,6 +1594,7 @@ module cbfc_tb;
         follow_launch_field(g, pick, launched);
         return;
       end
+      cbfc_ref_model::learn_number(pair, launched);
       expected = cbfc_ref_model::launch_resync(pair, hold_now[g]);
       if (launched !== expected)
         fail("resync_field", $sformatf("resync %s, expected %s", show_field(launched), show_field(expected)));
@@ -1617,6 +1622,7 @@ module cbfc_tb;
     if (launched[47:46] == KIND_IDLE)
       return;
     pair = pair_of(g, field_link(launched), field_priority(launched));
+    cbfc_ref_model::learn_number(pair, launched);
     word = cbfc_ref_model::freed[pair];
     if (launched[47:46] == KIND_RESYNC) begin
       word.last_resync = word.cumulative;
@@ -1635,6 +1641,18 @@ module cbfc_tb;
       header_pointer[pair / PRIORITIES] = pair % PRIORITIES;
     end
     cbfc_ref_model::freed[pair] = word;
+  endfunction
+
+  // a field that left before the reset took effect moves its pair's number, which the clear keeps
+  function automatic void follow_number(int g, logic [47:0] launched);
+    int pair;
+
+    if (launched[47:46] == KIND_IDLE)
+      return;
+    pair = pair_of(g, field_link(launched), field_priority(launched));
+    cbfc_ref_model::learn_number(pair, launched);
+    if (!(launched[47:46] == KIND_RESYNC && field_sequence(launched) == 0))
+      cbfc_ref_model::freed[pair].sequence_number = field_sequence(launched);
   endfunction
 
   function automatic void check_resync_order(int g, longint pick, logic [47:0] launched);
