@@ -245,6 +245,9 @@ module cbfc_tb;
   longint last_launch [ALL_LINKS];
   longint previous_launch [ALL_LINKS];
   bit launched_since_reset [ALL_LINKS];
+  longint idle_launch [ALL_LINKS];
+  longint previous_idle_launch [ALL_LINKS];
+  bit idle_launched_since_reset [ALL_LINKS];
   int request_table [ALL_PAIRS];
   logic [GROUP_PAIRS-1:0] positive_ring [GROUPS][RING];
   logic [GROUP_PAIRS-1:0] requested_ring [GROUPS][RING];
@@ -546,6 +549,9 @@ module cbfc_tb;
       last_launch[link] = -1000;
       previous_launch[link] = -1000;
       launched_since_reset[link] = 0;
+      idle_launch[link] = -1000;
+      previous_idle_launch[link] = -1000;
+      idle_launched_since_reset[link] = 0;
       header_pointer[link] = 0;
     end
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
@@ -1263,6 +1269,11 @@ module cbfc_tb;
       previous_launch[launch_link] = last_launch[launch_link];
       last_launch[launch_link] = e;
       launched_since_reset[launch_link] = 1;
+      if (launched[47:46] != KIND_RESYNC) begin
+        previous_idle_launch[launch_link] = idle_launch[launch_link];
+        idle_launch[launch_link] = e;
+        idle_launched_since_reset[launch_link] = 1;
+      end
       launches[g]++;
       if (grant[15])
         data_launches[g]++;
@@ -1427,7 +1438,8 @@ module cbfc_tb;
       for (int l = 0; l < LINKS; l++) begin
         int link;
         link = g * LINKS + l;
-        if (available[l] && pending_links[l] && launched_since_reset[link] && e - last_launch[link] >= model_idle_time)
+        if (available[l] && pending_links[l] && idle_launched_since_reset[link]
+            && e - idle_launch[link] >= model_idle_time)
           credit_candidate = 1;
       end
     end
@@ -1563,9 +1575,9 @@ module cbfc_tb;
         fail("restart_hold_header", "credit cell in restart hold");
       else if (settled)
         pass("restart_hold_header");
-      if (settled && (model_idle_time == 0 || pick - previous_launch[link] < model_idle_time))
-        fail("credit_cell_idle", $sformatf("credit cell on link %0d only %0d cycles after its last launch", link,
-                                          pick - previous_launch[link]));
+      if (settled && (model_idle_time == 0 || pick - previous_idle_launch[link] < model_idle_time))
+        fail("credit_cell_idle", $sformatf("credit cell on link %0d only %0d cycles after its last data or credit cell",
+                                          link, pick - previous_idle_launch[link]));
       else
         pass("credit_cell_idle");
       choice = header_choice(link, pick);
