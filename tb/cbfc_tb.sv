@@ -623,12 +623,11 @@ module cbfc_tb;
     end
   endfunction
 
-  // peer reset
+  // peer reset; its numbers go on
   function automatic void reset_peer_group(int g);
     for (int pair = g * LINKS * PRIORITIES; pair < (g + 1) * LINKS * PRIORITIES; pair++) begin
       peer_pending[pair] = 0;
       peer_cumulative[pair] = 0;
-      peer_sequence[pair] = 0;
       peer_restart[pair] = 1;
       peer_buffer[pair] = 0;
     end
@@ -1022,10 +1021,21 @@ module cbfc_tb;
     return make_field(kind, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, value, peer_sequence[pair]);
   endfunction
 
+  // a restart carries the number reached
+  function automatic logic [47:0] peer_restart_field(int pair);
+    return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, {9'd0, peer_sequence[pair]}, 15'd0);
+  endfunction
+
+  // restart of one pair, as after a reset of the peer's core
+  function automatic logic [47:0] peer_restart_now(int pair);
+    peer_cumulative[pair] = '0;
+    return peer_restart_field(pair);
+  endfunction
+
   function automatic logic [47:0] peer_resync(int pair);
     if (peer_restart[pair] || peer_hold[pair / (LINKS * PRIORITIES)]) begin
       peer_restart[pair] = 0;
-      return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, peer_cumulative[pair], 15'd0);
+      return peer_restart_field(pair);
     end
     peer_sequence[pair] = next_sequence(peer_sequence[pair]);
     return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, peer_cumulative[pair],
@@ -2483,7 +2493,9 @@ module cbfc_tb;
     wait_cycles(64);
     for (int g = 0; g < GROUPS; g++) begin
       pair = pair_of(g, 15, 1);
-      inject(g, make_field(KIND_RESYNC, 15, 1, peer_cumulative[pair], 15'd0), 0);
+      // the walk starts from number 0
+      peer_sequence[pair] = 15'd0;
+      inject(g, peer_restart_now(pair), 0);
       total = '0;
       for (int k = 0; k < SEQUENCE_WIDTH; k++) begin
         sequence_number = (k < SEQUENCE_WIDTH - 1) ? 15'((1 << (k + 1)) - 1) : 15'(1 << k);
@@ -2543,8 +2555,7 @@ module cbfc_tb;
     for (int n = 0; n < 2; n++) begin
       int restarted;
       restarted = pair_of(2, 9, n == 0 ? 5 : 2);
-      peer_sequence[restarted] = 15'd0;
-      inject(2, make_field(KIND_RESYNC, 9, n == 0 ? 5 : 2, peer_cumulative[restarted], 15'd0), n);
+      inject(2, peer_restart_now(restarted), n);
     end
     wait_injected(2);
     begin
@@ -2816,8 +2827,7 @@ module cbfc_tb;
       int restarts_before;
       d = pair_of(g, 10, 1);
       restarts_before = int'(cbfc_ref_model::statistics[g * LINKS + 10][EVENT_RESTART]);
-      peer_sequence[d] = 15'd0;
-      inject(g, make_field(KIND_RESYNC, 10, 1, peer_cumulative[d], 15'd0), 0);
+      inject(g, peer_restart_now(d), 0);
       inject(g, peer_header_of(d, 1, KIND_HEADER), 2);
       wait_injected(g);
       expect_equal("case_forward_distance_2", cbfc_ref_model::returned[d].cumulative, peer_cumulative[d],
@@ -2825,8 +2835,7 @@ module cbfc_tb;
       expect_equal("case_forward_distance_2", cbfc_ref_model::statistics[g * LINKS + 10][EVENT_RESTART],
                    restarts_before + 1, "restarts taken");
       d = pair_of(g, 13, 1);
-      peer_sequence[d] = 15'd0;
-      inject(g, make_field(KIND_RESYNC, 13, 1, peer_cumulative[d], 15'd0), 0);
+      inject(g, peer_restart_now(d), 0);
       inject(g, peer_resync(d), 2);
       wait_injected(g);
       expect_equal("case_forward_distance_2", cbfc_ref_model::returned[d].cumulative, peer_cumulative[d],
@@ -2970,7 +2979,6 @@ module cbfc_tb;
       credits_lost[pair] += peer_pending[pair];
       peer_pending[pair] = 0;
       peer_cumulative[pair] = 0;
-      peer_sequence[pair] = 0;
     end
     peer_resync_pointer[g] = 0;
     peer_in_reset[g] = 1;
@@ -3228,8 +3236,7 @@ module cbfc_tb;
         priority_level = (l + 4) % PRIORITIES;
         pair = pair_of(g, l, priority_level);
         for (int n = 0; n < rounds; n++)
-          inject(g, make_field(KIND_RESYNC, l, priority_level, peer_cumulative[pair], 15'd0), 0);
-        peer_sequence[pair] = 15'd0;
+          inject(g, peer_restart_now(pair), 0);
         for (int n = 0; n < rounds; n++) begin
           peer_sequence[pair] = next_sequence(next_sequence(peer_sequence[pair]));
           peer_cumulative[pair] = peer_cumulative[pair] + 24'd1;
