@@ -40,7 +40,7 @@
       "+test=loss",
       "+test=stale",
       "+test=limits",
-      "+test=order",
+      "+test=order +then=restart_number",
       "+test=restart +then=rx_reset",
       "+test=stats",
       "+test=cellbus",

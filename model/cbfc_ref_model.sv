@@ -304,6 +304,62 @@ package cbfc_ref_model;
     freed_known[pair] = 1;
   endfunction
 
+  // a far receiver that keeps no counter: the word rules of the return decoder alone
+  function automatic logic [5:0] receive_field(inout word_t word, input logic [47:0] field);
+    logic [5:0] events;
+    logic [14:0] distance;
+    logic [23:0] difference;
+    logic [23:0] value;
+
+    events = '0;
+    value = field_value(field);
+    if (field_kind(field) == KIND_IDLE)
+      return events;
+    if (field_kind(field) == KIND_RESYNC && field_sequence(field) == 0) begin
+      word.start = 1;
+      word.sequence_number = value[14:0];
+      word.last_resync = '0;
+      word.cumulative = '0;
+      events[EVENT_RESTART] = 1;
+      return events;
+    end
+    if (!word.start) begin
+      if (field_kind(field) == KIND_RESYNC) begin
+        word.cumulative = field_value(field);
+        word.last_resync = field_value(field);
+        word.start = 1;
+      end
+      else begin
+        word.cumulative = word.cumulative + field_value(field);
+      end
+      word.sequence_number = field_sequence(field);
+      return events;
+    end
+    distance = field_sequence(field) - word.sequence_number;
+    if (distance == 0 || distance >= 15'd16384) begin
+      events[EVENT_STALE] = 1;
+      return events;
+    end
+    if (field_sequence(field) != next_sequence(word.sequence_number))
+      events[EVENT_GAP] = 1;
+    if (field_kind(field) == KIND_RESYNC) begin
+      difference = field_value(field) - word.cumulative;
+      if (signed'(difference) > 0) begin
+        events[EVENT_RESTORE] = 1;
+        word.cumulative = field_value(field);
+      end
+      else if (signed'(difference) < 0) begin
+        events[EVENT_ERROR] = 1;
+      end
+      word.last_resync = field_value(field);
+    end
+    else begin
+      word.cumulative = word.cumulative + field_value(field);
+    end
+    word.sequence_number = field_sequence(field);
+    return events;
+  endfunction
+
   // sequence check of incoming resyncs; returns 1 for an out-of-turn resync
   function automatic bit observe_resync(int global_link, int priority_level, logic [14:0] sequence_number);
     bit out_of_turn;

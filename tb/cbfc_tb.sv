@@ -331,6 +331,7 @@ module cbfc_tb;
   int request_cursor [GROUPS];
   longint released_total [ALL_PAIRS];
   longint granted_total [ALL_PAIRS];
+  longint grant_cycle [ALL_PAIRS];
 
   // axi master
   int axi_operation;
@@ -391,6 +392,16 @@ module cbfc_tb;
   // cell bus
   logic [767:0] cell_last_valid;
   bit cell_last_known;
+
+  // far receiver of the block's fields, whose link layer can hold back one header
+  word_t far_word [ALL_PAIRS];
+  logic [5:0] far_events [ALL_PAIRS];
+  logic [47:0] far_restart [ALL_PAIRS];
+  logic [47:0] far_last [ALL_PAIRS];
+  int held_back_pair;
+  bit held_back_armed;
+  bit held_back_taken;
+  logic [47:0] held_back_field;
 
   // every bench variable starts known, so that random starts do not matter
   initial begin
@@ -473,6 +484,16 @@ module cbfc_tb;
     probe_grant_cycle = -1;
     cell_last_valid = '0;
     cell_last_known = 0;
+    held_back_pair = -1;
+    held_back_armed = 0;
+    held_back_taken = 0;
+    held_back_field = '0;
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      far_word[pair] = '0;
+      far_events[pair] = '0;
+      far_restart[pair] = '0;
+      far_last[pair] = '0;
+    end
     deadline_value = 256;
     deadline_prescale = 0;
     deadline_count = 0;
@@ -517,6 +538,7 @@ module cbfc_tb;
       credits_lost[pair] = 0;
       released_total[pair] = 0;
       granted_total[pair] = 0;
+      grant_cycle[pair] = -1;
       limit_written[pair] = 0;
     end
     core_rst_n = 0;
@@ -702,6 +724,7 @@ module cbfc_tb;
       pair = pair_of(g, int'(grant[14:11]), int'(grant[10:8]));
       requested_outstanding[pair]--;
       granted_total[pair]++;
+      grant_cycle[pair] = cycle;
       last_grant_cycle = cycle;
       peer_buffer[pair]++;
       delay = $urandom_range(peer_free_longest, peer_free_shortest);
@@ -712,12 +735,31 @@ module cbfc_tb;
     field = credit_out_history[g][slot(cycle)];
     if (field[47:46] == KIND_RESYNC && field_sequence(field) == 0)
       restarts_seen[pair_of(g, field_link(field), field_priority(field))]++;
+    far_receive(g, field);
     if ((field[47:46] == KIND_CREDIT || field[47:46] == KIND_RESYNC) && window_open)
       window_launches++;
     if (grant[15] && window_open) begin
       window_launches++;
       window_data++;
     end
+  endfunction
+
+  function automatic void far_receive(int g, logic [47:0] field);
+    int pair;
+
+    if (field[47:46] == KIND_IDLE)
+      return;
+    pair = pair_of(g, field_link(field), field_priority(field));
+    if (held_back_armed && pair == held_back_pair && field[47:46] == KIND_HEADER) begin
+      held_back_field = field;
+      held_back_armed = 0;
+      held_back_taken = 1;
+      return;
+    end
+    far_events[pair] = cbfc_ref_model::receive_field(far_word[pair], field);
+    far_last[pair] = field;
+    if (field[47:46] == KIND_RESYNC && field_sequence(field) == 0)
+      far_restart[pair] = field;
   endfunction
 
   function automatic void check_reset_and_ready();
@@ -3587,6 +3629,144 @@ module cbfc_tb;
     settle_statistics('{5}, 1);
   endtask
 
+  task automatic wait_grants(int pair, longint total, int limit);
+    int waited;
+    waited = 0;
+    while (granted_total[pair] < total && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  // restarts carry the number reached, on the receiving side and on the reset side
+  task automatic test_restart_number();
+    int a;
+    int x;
+    int y;
+    longint granted_before;
+    longint events_before [6];
+    logic [14:0] number;
+    logic [5:0] events;
+
+    // receiving side: the far block had numbered up to 1000 when its core was reset
+    note("restart after the far block numbered 1000");
+    a = pair_of(0, 2, 1);
+    peer_group_on[0] = 0;
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd0);
+    write_register(ADDRESS_IDLE_TIME, 32'd0);
+    write_limit(2, 1, 8);
+    granted_before = granted_total[a];
+    request(a, 8);
+    wait_grants(a, granted_before + 8, 400);
+    wait_cycles(MODEL_LAG + 8);
+    expect_equal("restart_number_receive", cbfc_ref_model::counter[a], 0, "counter of (2, 1) after eight grants");
+    for (int kind = 0; kind < 6; kind++)
+      events_before[kind] = cbfc_ref_model::statistics[2][kind];
+    inject(0, make_field(KIND_RESYNC, 2, 1, 24'd1000, 15'd0), 0);
+    inject(0, make_field(KIND_HEADER, 2, 1, 24'd2, 15'd1000), 12);
+    for (int n = 1; n <= 3; n++)
+      inject(0, make_field(KIND_HEADER, 2, 1, 24'd1, 15'(1000 + n)), 12 * (n + 1));
+    inject(0, make_field(KIND_RESYNC, 2, 1, 24'd3, 15'd1004), 60);
+    peer_sequence[a] = 15'd1004;
+    peer_cumulative[a] = 24'd3;
+    wait_injected(0);
+    expect_equal("restart_number_receive", cbfc_ref_model::counter[a], 3, "model counter of (2, 1)");
+    expect_equal("restart_number_receive", cbfc_ref_model::returned[a].cumulative, 3, "model cum of (2, 1)");
+    expect_equal("restart_number_receive", cbfc_ref_model::statistics[2][EVENT_STALE] - events_before[EVENT_STALE], 1,
+                 "stale fields of link 2");
+    expect_equal("restart_number_receive", cbfc_ref_model::statistics[2][EVENT_GAP] - events_before[EVENT_GAP], 0,
+                 "gaps of link 2");
+    expect_equal("restart_number_receive", cbfc_ref_model::statistics[2][EVENT_ERROR] - events_before[EVENT_ERROR], 0,
+                 "errors of link 2");
+    granted_before = granted_total[a];
+    request(a, 6);
+    wait_cycles(300);
+    expect_equal("restart_number_receive", granted_total[a] - granted_before, 3,
+                 "grants of (2, 1) after the restart, old header 1000 and headers 1001 to 1003");
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd64);
+    write_register(ADDRESS_IDLE_TIME, 32'd32);
+    peer_group_on[0] = 1;
+    drain();
+    settle_every_kind('{2});
+
+    // reset side: the header of (6, 4) in group 1 is held back across the block's core reset
+    note("header held back across the core reset");
+    x = pair_of(1, 6, 4);
+    y = pair_of(1, 6, 0);
+    write_register(ADDRESS_IDLE_TIME, 32'd0);
+    write_limit(LINKS + 6, 0, 4);
+    release_credits(x, 5);
+    wait_cycles(20);
+    held_back_pair = x;
+    held_back_taken = 0;
+    held_back_armed = 1;
+    request(y, 1);
+    wait_grants(y, granted_total[y] + 1, 400);
+    wait_cycles(8);
+    if (!held_back_taken) begin
+      fail("restart_number_reset_side", "no header of (6, 4) left with the grant of (6, 0)");
+      held_back_armed = 0;
+      return;
+    end
+    number = field_sequence(held_back_field);
+    note($sformatf("held header: %s", show_field(held_back_field)));
+    wait_cycles(40);
+    drive_core_rst_n = 0;
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    for (int pair = 0; pair < ALL_PAIRS; pair++)
+      credits_lost[pair] = 0;
+    wait_ready();
+    far_restart[x] = '0;
+    restart_procedure(1);
+    if (far_restart[x][47:46] != KIND_RESYNC)
+      fail("restart_number_reset_side", "no restart of (6, 4) reached the far end");
+    expect_equal("restart_number_reset_side", field_value(far_restart[x]), number,
+                 "number that the restart of (6, 4) carried");
+    events = cbfc_ref_model::receive_field(far_word[x], held_back_field);
+    if (events != 6'(1 << EVENT_STALE))
+      fail("restart_number_reset_side", $sformatf("held header %0d of (6, 4) after the restarts gave events %b, not stale",
+                                                  number, events));
+    else
+      pass("restart_number_reset_side");
+    traffic_on = 0;
+    while (!peer_quiet())
+      wait_cycles(16);
+    peer_sweep();
+
+    // later fields of the pair are newer at the far end
+    release_credits(x, 3);
+    write_limit(LINKS + 6, 0, 4);
+    request(y, 1);
+    wait_grants(y, granted_total[y] + 1, 400);
+    wait_cycles(8);
+    if (far_last[x][47:46] != KIND_HEADER && far_last[x][47:46] != KIND_CREDIT)
+      fail("restart_number_reset_side", $sformatf("last field of (6, 4) at the far end is %s, not its credits",
+                                                  show_field(far_last[x])));
+    expect_equal("restart_number_reset_side", far_events[x], 0, "events of the first return of (6, 4) after the reset");
+    expect_equal("restart_number_reset_side", far_word[x].cumulative, 3, "count of (6, 4) at the far end");
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd1);
+    begin
+      int waited;
+      waited = 0;
+      while (far_last[x][47:46] != KIND_RESYNC && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd64);
+    expect_equal("restart_number_reset_side", far_last[x][47:46], KIND_RESYNC, "kind of the last field of (6, 4)");
+    expect_equal("restart_number_reset_side", far_events[x], 0, "events of the next resync of (6, 4)");
+    expect_equal("restart_number_reset_side", far_word[x].cumulative, 3, "count of (6, 4) after the resync");
+    write_register(ADDRESS_IDLE_TIME, 32'd32);
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(600);
+    drain();
+    settle_statistics('{0, 1, 2, 3, 16, 22}, 1);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3603,6 +3783,7 @@ module cbfc_tb;
       "pairs": test_pairs();
       "short_reset": test_short_reset();
       "rx_reset": test_rx_reset();
+      "restart_number": test_restart_number();
       default: begin
         $display("ERROR unknown test %s", name);
         error_count++;
