@@ -50,7 +50,7 @@
       "+test=restart +then=rx_reset",
       "+test=stats",
       "+test=cellbus",
-      "+test=latency",
+      "+test=latency +then=idle_credit",
       "+test=pairs"
     ]
   },

@@ -402,6 +402,7 @@ module cbfc_tb;
   bit held_back_armed;
   bit held_back_taken;
   logic [47:0] held_back_field;
+  bit loopback_on;
 
   // every bench variable starts known, so that random starts do not matter
   initial begin
@@ -488,6 +489,7 @@ module cbfc_tb;
     held_back_armed = 0;
     held_back_taken = 0;
     held_back_field = '0;
+    loopback_on = 0;
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
       far_word[pair] = '0;
       far_events[pair] = '0;
@@ -884,7 +886,11 @@ module cbfc_tb;
       release_value = '0;
       request_value = '0;
       if (!in_reset && ready_seen) begin
-        if (peer_on)
+        if (loopback_on && g == 0) begin
+          peer_idle_step(g);
+          field = credit_out_history[g][slot(cycle - 3)];
+        end
+        else if (peer_on)
           field = peer_step(g);
         else
           peer_idle_step(g);
@@ -3767,6 +3773,63 @@ module cbfc_tb;
     settle_statistics('{0, 1, 2, 3, 16, 22}, 1);
   endtask
 
+  // resync cells every 192 cycles on a link must not keep it from a credit cell, with every field looped back
+  task automatic test_idle_credit();
+    int pair;
+    longint fourth;
+    longint credit_cell;
+    longint granted_before;
+    int waited;
+    logic [47:0] field;
+
+    note("loopback with IDLE_TIME 255 and RESYNC_INTERVAL 4");
+    pair = pair_of(0, 3, 2);
+    traffic_on = 0;
+    releases_on = 0;
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = 0;
+    drive_core_rst_n = 0;
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    for (int p = 0; p < ALL_PAIRS; p++)
+      credits_lost[p] = 0;
+    loopback_on = 1;
+    wait_ready();
+    write_register(ADDRESS_CONTROL, 32'h0);
+    write_register(ADDRESS_IDLE_TIME, 32'd255);
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd4);
+    write_limit(3, 2, 4);
+    granted_before = granted_total[pair];
+    request(pair, 8);
+    wait_grants(pair, granted_before + 4, 400);
+    fourth = grant_cycle[pair];
+    wait_cycles(20 - int'(cycle - fourth));
+    release_credits(pair, 4);
+    credit_cell = -1;
+    waited = 0;
+    while (granted_total[pair] < granted_before + 8 && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+      field = credit_out_history[0][slot(cycle)];
+      if (credit_cell < 0 && field[47:46] == KIND_CREDIT && field_link(field) == 3 && field_priority(field) == 2)
+        credit_cell = cycle;
+    end
+    note($sformatf("fourth grant at %0d, credit cell at %0d, %0d grants", fourth, credit_cell,
+                   granted_total[pair] - granted_before));
+    expect_equal("idle_credit", granted_total[pair] - granted_before, 8, "cells of (3, 2) granted");
+    if (credit_cell < 0)
+      fail("idle_credit", "no credit cell of (3, 2) left in 3,000 cycles");
+    else if (credit_cell - fourth < 255 || credit_cell - fourth > 255 + 32)
+      fail("idle_credit", $sformatf("credit cell of (3, 2) left %0d cycles after the last data launch",
+                                    credit_cell - fourth));
+    else
+      pass("idle_credit");
+    wait_cycles(100);
+    loopback_on = 0;
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = 1;
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3784,6 +3847,7 @@ module cbfc_tb;
       "short_reset": test_short_reset();
       "rx_reset": test_rx_reset();
       "restart_number": test_restart_number();
+      "idle_credit": test_idle_credit();
       default: begin
         $display("ERROR unknown test %s", name);
         error_count++;
