@@ -42,7 +42,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset +then=short_reset",
-      "+test=axi_reset",
+      "+test=axi_reset +then=axi_withdraw",
       "+test=loss",
       "+test=stale",
       "+test=limits",

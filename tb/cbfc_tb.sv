@@ -404,6 +404,22 @@ module cbfc_tb;
   logic [47:0] held_back_field;
   bit loopback_on;
 
+  // scripted AXI cycles, one entry for each axi_clk edge
+  typedef struct {
+    bit awvalid;
+    bit wvalid;
+    logic [15:0] awaddr;
+    logic [31:0] wdata;
+    bit arvalid;
+    logic [15:0] araddr;
+    bit reset_n;
+  } axi_cycle_t;
+
+  axi_cycle_t axi_script [$];
+  bit axi_scripted;
+  bit axi_ready_seen [$];
+  bit axi_response_seen [$];
+
   // every bench variable starts known, so that random starts do not matter
   initial begin
     test_name = "workload";
@@ -490,6 +506,7 @@ module cbfc_tb;
     held_back_taken = 0;
     held_back_field = '0;
     loopback_on = 0;
+    axi_scripted = 0;
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
       far_word[pair] = '0;
       far_events[pair] = '0;
@@ -1756,6 +1773,10 @@ module cbfc_tb;
     bit b_handshake;
     bit r_handshake;
 
+    if (axi_scripted) begin
+      axi_script_step();
+      return;
+    end
     if (!axi_rst_n) begin
       if (axi_operation != 0 && !axi_operation_done && (axi_write_wanted || axi_read_wanted)) begin
         axi_dropped = 1;
@@ -1853,6 +1874,28 @@ module cbfc_tb;
     end
     if (!axi_arvalid)
       axi_araddr = 16'($urandom());
+    save_axi_outputs();
+  endfunction
+
+  // outputs after the last edge, then the inputs for the next one; valids low once the script has run out
+  function automatic void axi_script_step();
+    axi_cycle_t step;
+
+    axi_ready_seen.push_back(axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1);
+    axi_response_seen.push_back(axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0);
+    step = '{awvalid: 0, wvalid: 0, awaddr: 16'($urandom()), wdata: $urandom(), arvalid: 0, araddr: 16'($urandom()),
+             reset_n: 1};
+    if (axi_script.size() > 0)
+      step = axi_script.pop_front();
+    axi_awvalid = step.awvalid;
+    axi_wvalid = step.wvalid;
+    axi_awaddr = step.awaddr;
+    axi_wdata = step.wdata;
+    axi_arvalid = step.arvalid;
+    axi_araddr = step.araddr;
+    axi_bready = 0;
+    axi_rready = 0;
+    drive_axi_rst_n = step.reset_n;
     save_axi_outputs();
   endfunction
 
@@ -3830,6 +3873,99 @@ module cbfc_tb;
       peer_group_on[g] = 1;
   endtask
 
+  // valids withdrawn by axi_rst_n before the block's ready: nothing is performed and nothing answered
+  task automatic axi_withdrawn(bit write, logic [15:0] first_address, logic [15:0] reset_address);
+    axi_cycle_t step;
+    string transfer;
+
+    transfer = write ? "write" : "read";
+
+    axi_ready_seen.delete();
+    axi_response_seen.delete();
+    axi_script.delete();
+    step = '{awvalid: 0, wvalid: 0, awaddr: '0, wdata: '0, arvalid: 0, araddr: '0, reset_n: 1};
+    axi_script.push_back(step);
+    step.awvalid = write;
+    step.wvalid = write;
+    step.arvalid = !write;
+    step.awaddr = first_address;
+    step.araddr = first_address;
+    step.wdata = 32'd100;
+    axi_script.push_back(step);
+    step = '{awvalid: 0, wvalid: 0, awaddr: reset_address, wdata: 32'd1000, arvalid: 0, araddr: reset_address, reset_n: 0};
+    for (int n = 0; n < 3; n++)
+      axi_script.push_back(step);
+    step.reset_n = 1;
+    for (int n = 0; n < 12; n++)
+      axi_script.push_back(step);
+    axi_scripted = 1;
+    while (axi_script.size() > 0)
+      wait_cycles(1);
+    wait_cycles(4);
+    axi_scripted = 0;
+    wait_cycles(4);
+    note($sformatf("%s withdrawn in axi reset: ready after the reset edge %b", transfer, axi_ready_seen[3]));
+    for (int n = 6; n < axi_response_seen.size(); n++)
+      if (axi_response_seen[n])
+        fail("axi_withdrawn", $sformatf("a response left after the reset for the withdrawn %s", transfer));
+    pass("axi_withdrawn");
+  endtask
+
+  task automatic test_axi_withdraw();
+    logic [31:0] data;
+    logic [1:0] response;
+    int low;
+    int high;
+    longint granted_before;
+
+    note("transfers withdrawn by axi_rst_n");
+    low = 5 * PRIORITIES + 3;
+    high = 40 * PRIORITIES + 6;
+    peer_group_on[0] = 0;
+    peer_group_on[2] = 0;
+    write_limit(5, 3, 7);
+    write_limit(40, 6, 9);
+    wait_cycles(20);
+    axi_withdrawn(1, ADDRESS_LIMIT + 16'(4 * low), ADDRESS_LIMIT + 16'(4 * high));
+    axi_read(ADDRESS_LIMIT + 16'(4 * high), data, response);
+    expect_equal("axi_withdrawn", data, 9, "LIMIT of link 40 priority 6 after the withdrawn write");
+    axi_read(ADDRESS_LIMIT + 16'(4 * low), data, response);
+    if (data != 7 && data != 100) begin
+      fail("axi_withdrawn", $sformatf("LIMIT of link 5 priority 3 reads %0d, not 7 or 100", data));
+    end
+    else begin
+      pass("axi_withdrawn");
+      if (data == 100) begin
+        change_t change;
+        limit_written[low] = 100;
+        change.at = cycle;
+        change.kind = CHANGE_LIMIT;
+        change.pair = low;
+        change.value = 100;
+        changes.push_back(change);
+      end
+    end
+    note($sformatf("LIMIT of link 5 priority 3 reads %0d", data));
+    axi_withdrawn(0, ADDRESS_LIMIT + 16'(4 * low), ADDRESS_LIMIT + 16'(4 * high));
+    check_register(ADDRESS_ID);
+    check_register(ADDRESS_LIMIT + 16'(4 * high));
+    check_register(ADDRESS_LIMIT + 16'(4 * low));
+
+    // the partitions hold the limits read back
+    granted_before = granted_total[high];
+    request(high, 12);
+    wait_cycles(12 * 16 + 100);
+    expect_equal("axi_withdrawn", granted_total[high] - granted_before, 9, "grants of link 40 priority 6 without returns");
+    granted_before = granted_total[low];
+    request(low, limit_written[low] + 3);
+    wait_cycles((limit_written[low] + 3) * 16 + 100);
+    expect_equal("axi_withdrawn", granted_total[low] - granted_before, limit_written[low],
+                 "grants of link 5 priority 3 without returns");
+    peer_group_on[0] = 1;
+    peer_group_on[2] = 1;
+    drain();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3848,6 +3984,7 @@ module cbfc_tb;
       "rx_reset": test_rx_reset();
       "restart_number": test_restart_number();
       "idle_credit": test_idle_credit();
+      "axi_withdraw": test_axi_withdraw();
       default: begin
         $display("ERROR unknown test %s", name);
         error_count++;
