@@ -3037,8 +3037,8 @@ module cbfc_tb;
 
     // starting point
     q = pair_of(2, 12, 5);
-    inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd100), 0);
-    inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd50), 1);
+    inject(2, make_field(KIND_HEADER, 12, 5, peer_cumulative[q] + 24'd5, 15'd100), 0);
+    inject(2, make_field(KIND_HEADER, 12, 5, 24'd3, 15'd50), 1);
     inject(2, make_field(KIND_RESYNC, 12, 5, peer_cumulative[q], 15'd101), 2);
     inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd101), 3);
     inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd102), 4);
@@ -3049,6 +3049,7 @@ module cbfc_tb;
     wait_injected(2);
     expect_equal("case4_starting_point", cbfc_ref_model::returned[q].sequence_number, 102, "sequence after the starting point");
     expect_equal("case4_starting_point", cbfc_ref_model::statistics[2 * LINKS + 12][EVENT_STALE], 1, "stale fields of the pair");
+    expect_equal("case4_starting_point", cbfc_ref_model::statistics[2 * LINKS + 12][EVENT_ERROR], 0, "errors of the pair");
 
     restart_procedure(2);
     traffic_on = 0;
@@ -3062,6 +3063,7 @@ module cbfc_tb;
     void'(active_links(4, links));
     links.push_back(2 * LINKS + 12);
     settle_statistics(links, 2);
+    compare_every_kind('{2 * LINKS + 12});
   endtask
 
   // core reset of the peer alone: its pending credits are lost, its link layer keeps its buffers and held cells
@@ -3696,6 +3698,7 @@ module cbfc_tb;
     longint events_before [6];
     logic [14:0] number;
     logic [5:0] events;
+    int first_credit [int];
 
     // receiving side: the far block had numbered up to 1000 when its core was reset
     note("restart after the far block numbered 1000");
@@ -3783,17 +3786,42 @@ module cbfc_tb;
       wait_cycles(16);
     peer_sweep();
 
-    // later fields of the pair are newer at the far end
+    // later fields of the pair are newer at the far end; priorities 1 and 2 of every link wait with it, so
+    // that the first header or credit cell of each link since the reset shows the pointer that the reset set
+    write_register(ADDRESS_IDLE_TIME, 32'd0);
+    for (int g = 0; g < GROUPS; g++)
+      for (int l = 0; l < LINKS; l++) begin
+        release_credits(pair_of(g, l, 2), 1);
+        release_credits(pair_of(g, l, 1), 1);
+      end
     release_credits(x, 3);
     write_limit(LINKS + 6, 0, 4);
-    request(y, 1);
-    wait_grants(y, granted_total[y] + 1, 400);
+    request(y, 3);
+    wait_grants(y, granted_total[y] + 3, 400);
     wait_cycles(8);
     if (far_last[x][47:46] != KIND_HEADER && far_last[x][47:46] != KIND_CREDIT)
       fail("restart_number_reset_side", $sformatf("last field of (6, 4) at the far end is %s, not its credits",
                                                   show_field(far_last[x])));
     expect_equal("restart_number_reset_side", far_events[x], 0, "events of the first return of (6, 4) after the reset");
     expect_equal("restart_number_reset_side", far_word[x].cumulative, 3, "count of (6, 4) at the far end");
+
+    // the model does not judge picks this close to the write, so the first credit cells are checked here
+    first_credit.delete();
+    write_register(ADDRESS_IDLE_TIME, 32'd1);
+    for (int n = 0; n < 200; n++) begin
+      wait_cycles(1);
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [47:0] field;
+        field = credit_out_history[g][slot(cycle)];
+        if (field[47:46] == KIND_CREDIT && !first_credit.exists(g * LINKS + field_link(field)))
+          first_credit[g * LINKS + field_link(field)] = field_priority(field);
+      end
+    end
+    for (int link = 0; link < ALL_LINKS; link++)
+      if (link != LINKS + 6)
+        expect_equal("header_pointer_reset", first_credit.exists(link) ? first_credit[link] : -1, 1,
+                     $sformatf("priority of the first credit cell of link %0d since the reset", link));
+
     write_register(ADDRESS_RESYNC_INTERVAL, 32'd1);
     begin
       int waited;
