@@ -3698,6 +3698,7 @@ module cbfc_tb;
     longint events_before [6];
     logic [14:0] number;
     logic [5:0] events;
+    logic [23:0] far_count [ALL_PAIRS];
     int first_credit [int];
 
     // receiving side: the far block had numbered up to 1000 when its core was reset
@@ -3821,20 +3822,30 @@ module cbfc_tb;
       if (link != LINKS + 6)
         expect_equal("header_pointer_reset", first_credit.exists(link) ? first_credit[link] : -1, 1,
                      $sformatf("priority of the first credit cell of link %0d since the reset", link));
+    write_register(ADDRESS_IDLE_TIME, 32'd0);
 
-    write_register(ADDRESS_RESYNC_INTERVAL, 32'd1);
-    begin
-      int waited;
-      waited = 0;
-      while (far_last[x][47:46] != KIND_RESYNC && waited < 2000) begin
-        wait_cycles(1);
-        waited++;
+    // a round of resyncs passes every pair of link 7 while it holds a pending credit, which must stay for
+    // its next header
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < PRIORITIES; q++) begin
+        release_credits(pair_of(g, 7, q), 1);
+        far_count[pair_of(g, 7, q)] = far_word[pair_of(g, 7, q)].cumulative;
       end
-    end
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd1);
+    wait_cycles(LINKS * PRIORITIES * (RESYNC_LOOP + 1) + 100);
     write_register(ADDRESS_RESYNC_INTERVAL, 32'd64);
     expect_equal("restart_number_reset_side", far_last[x][47:46], KIND_RESYNC, "kind of the last field of (6, 4)");
     expect_equal("restart_number_reset_side", far_events[x], 0, "events of the next resync of (6, 4)");
     expect_equal("restart_number_reset_side", far_word[x].cumulative, 3, "count of (6, 4) after the resync");
+    for (int g = 0; g < GROUPS; g++) begin
+      write_limit(g * LINKS + 7, 0, 8);
+      request(pair_of(g, 7, 0), PRIORITIES);
+    end
+    wait_cycles(16 * PRIORITIES + 100);
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < PRIORITIES; q++)
+        expect_equal("pending_across_resync", far_word[pair_of(g, 7, q)].cumulative - far_count[pair_of(g, 7, q)], 1,
+                     $sformatf("credits of (7, %0d) in group %0d that reached the far end after its resync", q, g));
     write_register(ADDRESS_IDLE_TIME, 32'd32);
     start_pairs(2, 16, 4);
     traffic_on = 1;
