@@ -42,15 +42,15 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset +then=short_reset",
-      "+test=axi_reset",
+      "+test=axi_reset +then=axi_withdraw",
       "+test=loss",
       "+test=stale",
       "+test=limits",
-      "+test=order",
+      "+test=order +then=restart_number",
       "+test=restart +then=rx_reset",
       "+test=stats",
       "+test=cellbus",
-      "+test=latency",
+      "+test=latency +then=idle_credit",
       "+test=pairs"
     ]
   },

@@ -245,6 +245,9 @@ module cbfc_tb;
   longint last_launch [ALL_LINKS];
   longint previous_launch [ALL_LINKS];
   bit launched_since_reset [ALL_LINKS];
+  longint idle_launch [ALL_LINKS];
+  longint previous_idle_launch [ALL_LINKS];
+  bit idle_launched_since_reset [ALL_LINKS];
   int request_table [ALL_PAIRS];
   logic [GROUP_PAIRS-1:0] positive_ring [GROUPS][RING];
   logic [GROUP_PAIRS-1:0] requested_ring [GROUPS][RING];
@@ -328,6 +331,7 @@ module cbfc_tb;
   int request_cursor [GROUPS];
   longint released_total [ALL_PAIRS];
   longint granted_total [ALL_PAIRS];
+  longint grant_cycle [ALL_PAIRS];
 
   // axi master
   int axi_operation;
@@ -388,6 +392,33 @@ module cbfc_tb;
   // cell bus
   logic [767:0] cell_last_valid;
   bit cell_last_known;
+
+  // far receiver of the block's fields, whose link layer can hold back one header
+  word_t far_word [ALL_PAIRS];
+  logic [5:0] far_events [ALL_PAIRS];
+  logic [47:0] far_restart [ALL_PAIRS];
+  logic [47:0] far_last [ALL_PAIRS];
+  int held_back_pair;
+  bit held_back_armed;
+  bit held_back_taken;
+  logic [47:0] held_back_field;
+  bit loopback_on;
+
+  // scripted AXI cycles, one entry for each axi_clk edge
+  typedef struct {
+    bit awvalid;
+    bit wvalid;
+    logic [15:0] awaddr;
+    logic [31:0] wdata;
+    bit arvalid;
+    logic [15:0] araddr;
+    bit reset_n;
+  } axi_cycle_t;
+
+  axi_cycle_t axi_script [$];
+  bit axi_scripted;
+  bit axi_ready_seen [$];
+  bit axi_response_seen [$];
 
   // every bench variable starts known, so that random starts do not matter
   initial begin
@@ -470,6 +501,18 @@ module cbfc_tb;
     probe_grant_cycle = -1;
     cell_last_valid = '0;
     cell_last_known = 0;
+    held_back_pair = -1;
+    held_back_armed = 0;
+    held_back_taken = 0;
+    held_back_field = '0;
+    loopback_on = 0;
+    axi_scripted = 0;
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      far_word[pair] = '0;
+      far_events[pair] = '0;
+      far_restart[pair] = '0;
+      far_last[pair] = '0;
+    end
     deadline_value = 256;
     deadline_prescale = 0;
     deadline_count = 0;
@@ -505,6 +548,7 @@ module cbfc_tb;
       cell_history[h] = '0;
       cell_valid_history[h] = 0;
     end
+    cbfc_ref_model::power_up();
     reset_bench_model();
     reset_peer_all();
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
@@ -513,6 +557,7 @@ module cbfc_tb;
       credits_lost[pair] = 0;
       released_total[pair] = 0;
       granted_total[pair] = 0;
+      grant_cycle[pair] = -1;
       limit_written[pair] = 0;
     end
     core_rst_n = 0;
@@ -545,6 +590,9 @@ module cbfc_tb;
       last_launch[link] = -1000;
       previous_launch[link] = -1000;
       launched_since_reset[link] = 0;
+      idle_launch[link] = -1000;
+      previous_idle_launch[link] = -1000;
+      idle_launched_since_reset[link] = 0;
       header_pointer[link] = 0;
     end
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
@@ -616,12 +664,11 @@ module cbfc_tb;
     end
   endfunction
 
-  // peer reset
+  // peer reset; its numbers go on
   function automatic void reset_peer_group(int g);
     for (int pair = g * LINKS * PRIORITIES; pair < (g + 1) * LINKS * PRIORITIES; pair++) begin
       peer_pending[pair] = 0;
       peer_cumulative[pair] = 0;
-      peer_sequence[pair] = 0;
       peer_restart[pair] = 1;
       peer_buffer[pair] = 0;
     end
@@ -696,6 +743,7 @@ module cbfc_tb;
       pair = pair_of(g, int'(grant[14:11]), int'(grant[10:8]));
       requested_outstanding[pair]--;
       granted_total[pair]++;
+      grant_cycle[pair] = cycle;
       last_grant_cycle = cycle;
       peer_buffer[pair]++;
       delay = $urandom_range(peer_free_longest, peer_free_shortest);
@@ -706,12 +754,31 @@ module cbfc_tb;
     field = credit_out_history[g][slot(cycle)];
     if (field[47:46] == KIND_RESYNC && field_sequence(field) == 0)
       restarts_seen[pair_of(g, field_link(field), field_priority(field))]++;
+    far_receive(g, field);
     if ((field[47:46] == KIND_CREDIT || field[47:46] == KIND_RESYNC) && window_open)
       window_launches++;
     if (grant[15] && window_open) begin
       window_launches++;
       window_data++;
     end
+  endfunction
+
+  function automatic void far_receive(int g, logic [47:0] field);
+    int pair;
+
+    if (field[47:46] == KIND_IDLE)
+      return;
+    pair = pair_of(g, field_link(field), field_priority(field));
+    if (held_back_armed && pair == held_back_pair && field[47:46] == KIND_HEADER) begin
+      held_back_field = field;
+      held_back_armed = 0;
+      held_back_taken = 1;
+      return;
+    end
+    far_events[pair] = cbfc_ref_model::receive_field(far_word[pair], field);
+    far_last[pair] = field;
+    if (field[47:46] == KIND_RESYNC && field_sequence(field) == 0)
+      far_restart[pair] = field;
   endfunction
 
   function automatic void check_reset_and_ready();
@@ -836,7 +903,11 @@ module cbfc_tb;
       release_value = '0;
       request_value = '0;
       if (!in_reset && ready_seen) begin
-        if (peer_on)
+        if (loopback_on && g == 0) begin
+          peer_idle_step(g);
+          field = credit_out_history[g][slot(cycle - 3)];
+        end
+        else if (peer_on)
           field = peer_step(g);
         else
           peer_idle_step(g);
@@ -1015,10 +1086,21 @@ module cbfc_tb;
     return make_field(kind, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, value, peer_sequence[pair]);
   endfunction
 
+  // a restart carries the number reached
+  function automatic logic [47:0] peer_restart_field(int pair);
+    return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, {9'd0, peer_sequence[pair]}, 15'd0);
+  endfunction
+
+  // restart of one pair, as after a reset of the peer's core
+  function automatic logic [47:0] peer_restart_now(int pair);
+    peer_cumulative[pair] = '0;
+    return peer_restart_field(pair);
+  endfunction
+
   function automatic logic [47:0] peer_resync(int pair);
     if (peer_restart[pair] || peer_hold[pair / (LINKS * PRIORITIES)]) begin
       peer_restart[pair] = 0;
-      return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, peer_cumulative[pair], 15'd0);
+      return peer_restart_field(pair);
     end
     peer_sequence[pair] = next_sequence(peer_sequence[pair]);
     return make_field(KIND_RESYNC, (pair / PRIORITIES) % LINKS, pair % PRIORITIES, peer_cumulative[pair],
@@ -1228,6 +1310,7 @@ module cbfc_tb;
     snapshot_grant = grant_history[g][slot(e - SNAPSHOT_AFTER_PICK + GRANT_PORT)];
     snapshot_field = credit_out_history[g][slot(e - SNAPSHOT_AFTER_PICK + FIELD_PORT)];
     if (e >= model_reset_edge && e - SNAPSHOT_AFTER_PICK < model_blind_until) begin
+      follow_number(g, snapshot_field);
       snapshot_grant = '0;
       snapshot_field = '0;
     end
@@ -1261,6 +1344,11 @@ module cbfc_tb;
       previous_launch[launch_link] = last_launch[launch_link];
       last_launch[launch_link] = e;
       launched_since_reset[launch_link] = 1;
+      if (launched[47:46] != KIND_RESYNC) begin
+        previous_idle_launch[launch_link] = idle_launch[launch_link];
+        idle_launch[launch_link] = e;
+        idle_launched_since_reset[launch_link] = 1;
+      end
       launches[g]++;
       if (grant[15])
         data_launches[g]++;
@@ -1425,7 +1513,8 @@ module cbfc_tb;
       for (int l = 0; l < LINKS; l++) begin
         int link;
         link = g * LINKS + l;
-        if (available[l] && pending_links[l] && launched_since_reset[link] && e - last_launch[link] >= model_idle_time)
+        if (available[l] && pending_links[l] && idle_launched_since_reset[link]
+            && e - idle_launch[link] >= model_idle_time)
           credit_candidate = 1;
       end
     end
@@ -1539,6 +1628,7 @@ module cbfc_tb;
       pass("header_missing");
       pair = link * PRIORITIES + choice;
       header_pointer[link] = choice;
+      cbfc_ref_model::learn_number(pair_of(g, field_link(launched), field_priority(launched)), launched);
       expected = cbfc_ref_model::launch_credit_field(pair, KIND_HEADER);
       last_snapshot_pair[g] = pair;
       last_snapshot_edge[g] = pick + SNAPSHOT_AFTER_PICK;
@@ -1560,9 +1650,9 @@ module cbfc_tb;
         fail("restart_hold_header", "credit cell in restart hold");
       else if (settled)
         pass("restart_hold_header");
-      if (settled && (model_idle_time == 0 || pick - previous_launch[link] < model_idle_time))
-        fail("credit_cell_idle", $sformatf("credit cell on link %0d only %0d cycles after its last launch", link,
-                                          pick - previous_launch[link]));
+      if (settled && (model_idle_time == 0 || pick - previous_idle_launch[link] < model_idle_time))
+        fail("credit_cell_idle", $sformatf("credit cell on link %0d only %0d cycles after its last data or credit cell",
+                                          link, pick - previous_idle_launch[link]));
       else
         pass("credit_cell_idle");
       choice = header_choice(link, pick);
@@ -1574,6 +1664,7 @@ module cbfc_tb;
       end
       pair = link * PRIORITIES + choice;
       header_pointer[link] = choice;
+      cbfc_ref_model::learn_number(pair_of(g, field_link(launched), field_priority(launched)), launched);
       expected = cbfc_ref_model::launch_credit_field(pair, KIND_CREDIT);
       last_snapshot_pair[g] = pair;
       last_snapshot_edge[g] = pick + SNAPSHOT_AFTER_PICK;
@@ -1590,6 +1681,7 @@ module cbfc_tb;
         follow_launch_field(g, pick, launched);
         return;
       end
+      cbfc_ref_model::learn_number(pair, launched);
       expected = cbfc_ref_model::launch_resync(pair, hold_now[g]);
       if (launched !== expected)
         fail("resync_field", $sformatf("resync %s, expected %s", show_field(launched), show_field(expected)));
@@ -1617,6 +1709,7 @@ module cbfc_tb;
     if (launched[47:46] == KIND_IDLE)
       return;
     pair = pair_of(g, field_link(launched), field_priority(launched));
+    cbfc_ref_model::learn_number(pair, launched);
     word = cbfc_ref_model::freed[pair];
     if (launched[47:46] == KIND_RESYNC) begin
       word.last_resync = word.cumulative;
@@ -1635,6 +1728,18 @@ module cbfc_tb;
       header_pointer[pair / PRIORITIES] = pair % PRIORITIES;
     end
     cbfc_ref_model::freed[pair] = word;
+  endfunction
+
+  // a field that left before the reset took effect moves its pair's number, which the clear keeps
+  function automatic void follow_number(int g, logic [47:0] launched);
+    int pair;
+
+    if (launched[47:46] == KIND_IDLE)
+      return;
+    pair = pair_of(g, field_link(launched), field_priority(launched));
+    cbfc_ref_model::learn_number(pair, launched);
+    if (!(launched[47:46] == KIND_RESYNC && field_sequence(launched) == 0))
+      cbfc_ref_model::freed[pair].sequence_number = field_sequence(launched);
   endfunction
 
   function automatic void check_resync_order(int g, longint pick, logic [47:0] launched);
@@ -1668,6 +1773,10 @@ module cbfc_tb;
     bit b_handshake;
     bit r_handshake;
 
+    if (axi_scripted) begin
+      axi_script_step();
+      return;
+    end
     if (!axi_rst_n) begin
       if (axi_operation != 0 && !axi_operation_done && (axi_write_wanted || axi_read_wanted)) begin
         axi_dropped = 1;
@@ -1765,6 +1874,28 @@ module cbfc_tb;
     end
     if (!axi_arvalid)
       axi_araddr = 16'($urandom());
+    save_axi_outputs();
+  endfunction
+
+  // outputs after the last edge, then the inputs for the next one; valids low once the script has run out
+  function automatic void axi_script_step();
+    axi_cycle_t step;
+
+    axi_ready_seen.push_back(axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1);
+    axi_response_seen.push_back(axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0);
+    step = '{awvalid: 0, wvalid: 0, awaddr: 16'($urandom()), wdata: $urandom(), arvalid: 0, araddr: 16'($urandom()),
+             reset_n: 1};
+    if (axi_script.size() > 0)
+      step = axi_script.pop_front();
+    axi_awvalid = step.awvalid;
+    axi_wvalid = step.wvalid;
+    axi_awaddr = step.awaddr;
+    axi_wdata = step.wdata;
+    axi_arvalid = step.arvalid;
+    axi_araddr = step.araddr;
+    axi_bready = 0;
+    axi_rready = 0;
+    drive_axi_rst_n = step.reset_n;
     save_axi_outputs();
   endfunction
 
@@ -2453,7 +2584,9 @@ module cbfc_tb;
     wait_cycles(64);
     for (int g = 0; g < GROUPS; g++) begin
       pair = pair_of(g, 15, 1);
-      inject(g, make_field(KIND_RESYNC, 15, 1, peer_cumulative[pair], 15'd0), 0);
+      // the walk starts from number 0
+      peer_sequence[pair] = 15'd0;
+      inject(g, peer_restart_now(pair), 0);
       total = '0;
       for (int k = 0; k < SEQUENCE_WIDTH; k++) begin
         sequence_number = (k < SEQUENCE_WIDTH - 1) ? 15'((1 << (k + 1)) - 1) : 15'(1 << k);
@@ -2513,8 +2646,7 @@ module cbfc_tb;
     for (int n = 0; n < 2; n++) begin
       int restarted;
       restarted = pair_of(2, 9, n == 0 ? 5 : 2);
-      peer_sequence[restarted] = 15'd0;
-      inject(2, make_field(KIND_RESYNC, 9, n == 0 ? 5 : 2, peer_cumulative[restarted], 15'd0), n);
+      inject(2, peer_restart_now(restarted), n);
     end
     wait_injected(2);
     begin
@@ -2786,8 +2918,7 @@ module cbfc_tb;
       int restarts_before;
       d = pair_of(g, 10, 1);
       restarts_before = int'(cbfc_ref_model::statistics[g * LINKS + 10][EVENT_RESTART]);
-      peer_sequence[d] = 15'd0;
-      inject(g, make_field(KIND_RESYNC, 10, 1, peer_cumulative[d], 15'd0), 0);
+      inject(g, peer_restart_now(d), 0);
       inject(g, peer_header_of(d, 1, KIND_HEADER), 2);
       wait_injected(g);
       expect_equal("case_forward_distance_2", cbfc_ref_model::returned[d].cumulative, peer_cumulative[d],
@@ -2795,8 +2926,7 @@ module cbfc_tb;
       expect_equal("case_forward_distance_2", cbfc_ref_model::statistics[g * LINKS + 10][EVENT_RESTART],
                    restarts_before + 1, "restarts taken");
       d = pair_of(g, 13, 1);
-      peer_sequence[d] = 15'd0;
-      inject(g, make_field(KIND_RESYNC, 13, 1, peer_cumulative[d], 15'd0), 0);
+      inject(g, peer_restart_now(d), 0);
       inject(g, peer_resync(d), 2);
       wait_injected(g);
       expect_equal("case_forward_distance_2", cbfc_ref_model::returned[d].cumulative, peer_cumulative[d],
@@ -2907,8 +3037,8 @@ module cbfc_tb;
 
     // starting point
     q = pair_of(2, 12, 5);
-    inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd100), 0);
-    inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd50), 1);
+    inject(2, make_field(KIND_HEADER, 12, 5, peer_cumulative[q] + 24'd5, 15'd100), 0);
+    inject(2, make_field(KIND_HEADER, 12, 5, 24'd3, 15'd50), 1);
     inject(2, make_field(KIND_RESYNC, 12, 5, peer_cumulative[q], 15'd101), 2);
     inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd101), 3);
     inject(2, make_field(KIND_HEADER, 12, 5, 24'd0, 15'd102), 4);
@@ -2919,6 +3049,7 @@ module cbfc_tb;
     wait_injected(2);
     expect_equal("case4_starting_point", cbfc_ref_model::returned[q].sequence_number, 102, "sequence after the starting point");
     expect_equal("case4_starting_point", cbfc_ref_model::statistics[2 * LINKS + 12][EVENT_STALE], 1, "stale fields of the pair");
+    expect_equal("case4_starting_point", cbfc_ref_model::statistics[2 * LINKS + 12][EVENT_ERROR], 0, "errors of the pair");
 
     restart_procedure(2);
     traffic_on = 0;
@@ -2932,6 +3063,7 @@ module cbfc_tb;
     void'(active_links(4, links));
     links.push_back(2 * LINKS + 12);
     settle_statistics(links, 2);
+    compare_every_kind('{2 * LINKS + 12});
   endtask
 
   // core reset of the peer alone: its pending credits are lost, its link layer keeps its buffers and held cells
@@ -2940,7 +3072,6 @@ module cbfc_tb;
       credits_lost[pair] += peer_pending[pair];
       peer_pending[pair] = 0;
       peer_cumulative[pair] = 0;
-      peer_sequence[pair] = 0;
     end
     peer_resync_pointer[g] = 0;
     peer_in_reset[g] = 1;
@@ -3198,8 +3329,7 @@ module cbfc_tb;
         priority_level = (l + 4) % PRIORITIES;
         pair = pair_of(g, l, priority_level);
         for (int n = 0; n < rounds; n++)
-          inject(g, make_field(KIND_RESYNC, l, priority_level, peer_cumulative[pair], 15'd0), 0);
-        peer_sequence[pair] = 15'd0;
+          inject(g, peer_restart_now(pair), 0);
         for (int n = 0; n < rounds; n++) begin
           peer_sequence[pair] = next_sequence(next_sequence(peer_sequence[pair]));
           peer_cumulative[pair] = peer_cumulative[pair] + 24'd1;
@@ -3550,6 +3680,331 @@ module cbfc_tb;
     settle_statistics('{5}, 1);
   endtask
 
+  task automatic wait_grants(int pair, longint total, int limit);
+    int waited;
+    waited = 0;
+    while (granted_total[pair] < total && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  // restarts carry the number reached, on the receiving side and on the reset side
+  task automatic test_restart_number();
+    int a;
+    int x;
+    int y;
+    longint granted_before;
+    longint events_before [6];
+    logic [14:0] number;
+    logic [5:0] events;
+    logic [23:0] far_count [ALL_PAIRS];
+    int first_credit [int];
+
+    // receiving side: the far block had numbered up to 1000 when its core was reset
+    note("restart after the far block numbered 1000");
+    a = pair_of(0, 2, 1);
+    peer_group_on[0] = 0;
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd0);
+    write_register(ADDRESS_IDLE_TIME, 32'd0);
+    write_limit(2, 1, 8);
+    granted_before = granted_total[a];
+    request(a, 8);
+    wait_grants(a, granted_before + 8, 400);
+    wait_cycles(MODEL_LAG + 8);
+    expect_equal("restart_number_receive", cbfc_ref_model::counter[a], 0, "counter of (2, 1) after eight grants");
+    for (int kind = 0; kind < 6; kind++)
+      events_before[kind] = cbfc_ref_model::statistics[2][kind];
+    inject(0, make_field(KIND_RESYNC, 2, 1, 24'd1000, 15'd0), 0);
+    inject(0, make_field(KIND_HEADER, 2, 1, 24'd2, 15'd1000), 12);
+    for (int n = 1; n <= 3; n++)
+      inject(0, make_field(KIND_HEADER, 2, 1, 24'd1, 15'(1000 + n)), 12 * (n + 1));
+    inject(0, make_field(KIND_RESYNC, 2, 1, 24'd3, 15'd1004), 60);
+    peer_sequence[a] = 15'd1004;
+    peer_cumulative[a] = 24'd3;
+    wait_injected(0);
+    expect_equal("restart_number_receive", cbfc_ref_model::counter[a], 3, "model counter of (2, 1)");
+    expect_equal("restart_number_receive", cbfc_ref_model::returned[a].cumulative, 3, "model cum of (2, 1)");
+    expect_equal("restart_number_receive", cbfc_ref_model::statistics[2][EVENT_STALE] - events_before[EVENT_STALE], 1,
+                 "stale fields of link 2");
+    expect_equal("restart_number_receive", cbfc_ref_model::statistics[2][EVENT_GAP] - events_before[EVENT_GAP], 0,
+                 "gaps of link 2");
+    expect_equal("restart_number_receive", cbfc_ref_model::statistics[2][EVENT_ERROR] - events_before[EVENT_ERROR], 0,
+                 "errors of link 2");
+    granted_before = granted_total[a];
+    request(a, 6);
+    wait_cycles(300);
+    expect_equal("restart_number_receive", granted_total[a] - granted_before, 3,
+                 "grants of (2, 1) after the restart, old header 1000 and headers 1001 to 1003");
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd64);
+    write_register(ADDRESS_IDLE_TIME, 32'd32);
+    peer_group_on[0] = 1;
+    drain();
+    settle_every_kind('{2});
+
+    // reset side: the header of (6, 4) in group 1 is held back across the block's core reset
+    note("header held back across the core reset");
+    x = pair_of(1, 6, 4);
+    y = pair_of(1, 6, 0);
+    write_register(ADDRESS_IDLE_TIME, 32'd0);
+    write_limit(LINKS + 6, 0, 4);
+    release_credits(x, 5);
+    wait_cycles(20);
+    held_back_pair = x;
+    held_back_taken = 0;
+    held_back_armed = 1;
+    request(y, 1);
+    wait_grants(y, granted_total[y] + 1, 400);
+    wait_cycles(8);
+    if (!held_back_taken) begin
+      fail("restart_number_reset_side", "no header of (6, 4) left with the grant of (6, 0)");
+      held_back_armed = 0;
+      return;
+    end
+    number = field_sequence(held_back_field);
+    note($sformatf("held header: %s", show_field(held_back_field)));
+    wait_cycles(40);
+    drive_core_rst_n = 0;
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    for (int pair = 0; pair < ALL_PAIRS; pair++)
+      credits_lost[pair] = 0;
+    wait_ready();
+    far_restart[x] = '0;
+    restart_procedure(1);
+    if (far_restart[x][47:46] != KIND_RESYNC)
+      fail("restart_number_reset_side", "no restart of (6, 4) reached the far end");
+    expect_equal("restart_number_reset_side", field_value(far_restart[x]), number,
+                 "number that the restart of (6, 4) carried");
+    events = cbfc_ref_model::receive_field(far_word[x], held_back_field);
+    if (events != 6'(1 << EVENT_STALE))
+      fail("restart_number_reset_side", $sformatf("held header %0d of (6, 4) after the restarts gave events %b, not stale",
+                                                  number, events));
+    else
+      pass("restart_number_reset_side");
+    traffic_on = 0;
+    while (!peer_quiet())
+      wait_cycles(16);
+    peer_sweep();
+
+    // later fields of the pair are newer at the far end; priorities 1 and 2 of every link wait with it, so
+    // that the first header or credit cell of each link since the reset shows the pointer that the reset set
+    write_register(ADDRESS_IDLE_TIME, 32'd0);
+    for (int g = 0; g < GROUPS; g++)
+      for (int l = 0; l < LINKS; l++) begin
+        release_credits(pair_of(g, l, 2), 1);
+        release_credits(pair_of(g, l, 1), 1);
+      end
+    release_credits(x, 3);
+    write_limit(LINKS + 6, 0, 4);
+    request(y, 3);
+    wait_grants(y, granted_total[y] + 3, 400);
+    wait_cycles(8);
+    if (far_last[x][47:46] != KIND_HEADER && far_last[x][47:46] != KIND_CREDIT)
+      fail("restart_number_reset_side", $sformatf("last field of (6, 4) at the far end is %s, not its credits",
+                                                  show_field(far_last[x])));
+    expect_equal("restart_number_reset_side", far_events[x], 0, "events of the first return of (6, 4) after the reset");
+    expect_equal("restart_number_reset_side", far_word[x].cumulative, 3, "count of (6, 4) at the far end");
+
+    // the model does not judge picks this close to the write, so the first credit cells are checked here
+    first_credit.delete();
+    write_register(ADDRESS_IDLE_TIME, 32'd1);
+    for (int n = 0; n < 200; n++) begin
+      wait_cycles(1);
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [47:0] field;
+        field = credit_out_history[g][slot(cycle)];
+        if (field[47:46] == KIND_CREDIT && !first_credit.exists(g * LINKS + field_link(field)))
+          first_credit[g * LINKS + field_link(field)] = field_priority(field);
+      end
+    end
+    for (int link = 0; link < ALL_LINKS; link++)
+      if (link != LINKS + 6)
+        expect_equal("header_pointer_reset", first_credit.exists(link) ? first_credit[link] : -1, 1,
+                     $sformatf("priority of the first credit cell of link %0d since the reset", link));
+    write_register(ADDRESS_IDLE_TIME, 32'd0);
+
+    // a round of resyncs passes every pair of link 7 while it holds a pending credit, which must stay for
+    // its next header
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < PRIORITIES; q++) begin
+        release_credits(pair_of(g, 7, q), 1);
+        far_count[pair_of(g, 7, q)] = far_word[pair_of(g, 7, q)].cumulative;
+      end
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd1);
+    wait_cycles(LINKS * PRIORITIES * (RESYNC_LOOP + 1) + 100);
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd64);
+    expect_equal("restart_number_reset_side", far_last[x][47:46], KIND_RESYNC, "kind of the last field of (6, 4)");
+    expect_equal("restart_number_reset_side", far_events[x], 0, "events of the next resync of (6, 4)");
+    expect_equal("restart_number_reset_side", far_word[x].cumulative, 3, "count of (6, 4) after the resync");
+    for (int g = 0; g < GROUPS; g++) begin
+      write_limit(g * LINKS + 7, 0, 8);
+      request(pair_of(g, 7, 0), PRIORITIES);
+    end
+    wait_cycles(16 * PRIORITIES + 100);
+    for (int g = 0; g < GROUPS; g++)
+      for (int q = 0; q < PRIORITIES; q++)
+        expect_equal("pending_across_resync", far_word[pair_of(g, 7, q)].cumulative - far_count[pair_of(g, 7, q)], 1,
+                     $sformatf("credits of (7, %0d) in group %0d that reached the far end after its resync", q, g));
+    write_register(ADDRESS_IDLE_TIME, 32'd32);
+    start_pairs(2, 16, 4);
+    traffic_on = 1;
+    releases_on = 1;
+    wait_cycles(600);
+    drain();
+    settle_statistics('{0, 1, 2, 3, 16, 22}, 1);
+  endtask
+
+  // resync cells every 192 cycles on a link must not keep it from a credit cell, with every field looped back
+  task automatic test_idle_credit();
+    int pair;
+    longint fourth;
+    longint credit_cell;
+    longint granted_before;
+    int waited;
+    logic [47:0] field;
+
+    note("loopback with IDLE_TIME 255 and RESYNC_INTERVAL 4");
+    pair = pair_of(0, 3, 2);
+    traffic_on = 0;
+    releases_on = 0;
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = 0;
+    drive_core_rst_n = 0;
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    for (int p = 0; p < ALL_PAIRS; p++)
+      credits_lost[p] = 0;
+    loopback_on = 1;
+    wait_ready();
+    write_register(ADDRESS_CONTROL, 32'h0);
+    write_register(ADDRESS_IDLE_TIME, 32'd255);
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd4);
+    write_limit(3, 2, 4);
+    granted_before = granted_total[pair];
+    request(pair, 8);
+    wait_grants(pair, granted_before + 4, 400);
+    fourth = grant_cycle[pair];
+    wait_cycles(20 - int'(cycle - fourth));
+    release_credits(pair, 4);
+    credit_cell = -1;
+    waited = 0;
+    while (granted_total[pair] < granted_before + 8 && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+      field = credit_out_history[0][slot(cycle)];
+      if (credit_cell < 0 && field[47:46] == KIND_CREDIT && field_link(field) == 3 && field_priority(field) == 2)
+        credit_cell = cycle;
+    end
+    note($sformatf("fourth grant at %0d, credit cell at %0d, %0d grants", fourth, credit_cell,
+                   granted_total[pair] - granted_before));
+    expect_equal("idle_credit", granted_total[pair] - granted_before, 8, "cells of (3, 2) granted");
+    if (credit_cell < 0)
+      fail("idle_credit", "no credit cell of (3, 2) left in 3,000 cycles");
+    else if (credit_cell - fourth < 255 || credit_cell - fourth > 255 + 32)
+      fail("idle_credit", $sformatf("credit cell of (3, 2) left %0d cycles after the last data launch",
+                                    credit_cell - fourth));
+    else
+      pass("idle_credit");
+    wait_cycles(100);
+    loopback_on = 0;
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = 1;
+  endtask
+
+  // valids withdrawn by axi_rst_n before the block's ready: nothing is performed and nothing answered
+  task automatic axi_withdrawn(bit write, logic [15:0] first_address, logic [15:0] reset_address);
+    axi_cycle_t step;
+    string transfer;
+
+    transfer = write ? "write" : "read";
+
+    axi_ready_seen.delete();
+    axi_response_seen.delete();
+    axi_script.delete();
+    step = '{awvalid: 0, wvalid: 0, awaddr: '0, wdata: '0, arvalid: 0, araddr: '0, reset_n: 1};
+    axi_script.push_back(step);
+    step.awvalid = write;
+    step.wvalid = write;
+    step.arvalid = !write;
+    step.awaddr = first_address;
+    step.araddr = first_address;
+    step.wdata = 32'd100;
+    axi_script.push_back(step);
+    step = '{awvalid: 0, wvalid: 0, awaddr: reset_address, wdata: 32'd1000, arvalid: 0, araddr: reset_address, reset_n: 0};
+    for (int n = 0; n < 3; n++)
+      axi_script.push_back(step);
+    step.reset_n = 1;
+    for (int n = 0; n < 12; n++)
+      axi_script.push_back(step);
+    axi_scripted = 1;
+    while (axi_script.size() > 0)
+      wait_cycles(1);
+    wait_cycles(4);
+    axi_scripted = 0;
+    wait_cycles(4);
+    note($sformatf("%s withdrawn in axi reset: ready after the reset edge %b", transfer, axi_ready_seen[3]));
+    for (int n = 6; n < axi_response_seen.size(); n++)
+      if (axi_response_seen[n])
+        fail("axi_withdrawn", $sformatf("a response left after the reset for the withdrawn %s", transfer));
+    pass("axi_withdrawn");
+  endtask
+
+  task automatic test_axi_withdraw();
+    logic [31:0] data;
+    logic [1:0] response;
+    int low;
+    int high;
+    longint granted_before;
+
+    note("transfers withdrawn by axi_rst_n");
+    low = 5 * PRIORITIES + 3;
+    high = 40 * PRIORITIES + 6;
+    peer_group_on[0] = 0;
+    peer_group_on[2] = 0;
+    write_limit(5, 3, 7);
+    write_limit(40, 6, 9);
+    wait_cycles(20);
+    axi_withdrawn(1, ADDRESS_LIMIT + 16'(4 * low), ADDRESS_LIMIT + 16'(4 * high));
+    axi_read(ADDRESS_LIMIT + 16'(4 * high), data, response);
+    expect_equal("axi_withdrawn", data, 9, "LIMIT of link 40 priority 6 after the withdrawn write");
+    axi_read(ADDRESS_LIMIT + 16'(4 * low), data, response);
+    if (data != 7 && data != 100) begin
+      fail("axi_withdrawn", $sformatf("LIMIT of link 5 priority 3 reads %0d, not 7 or 100", data));
+    end
+    else begin
+      pass("axi_withdrawn");
+      if (data == 100) begin
+        change_t change;
+        limit_written[low] = 100;
+        change.at = cycle;
+        change.kind = CHANGE_LIMIT;
+        change.pair = low;
+        change.value = 100;
+        changes.push_back(change);
+      end
+    end
+    note($sformatf("LIMIT of link 5 priority 3 reads %0d", data));
+    axi_withdrawn(0, ADDRESS_LIMIT + 16'(4 * low), ADDRESS_LIMIT + 16'(4 * high));
+    check_register(ADDRESS_ID);
+    check_register(ADDRESS_LIMIT + 16'(4 * high));
+    check_register(ADDRESS_LIMIT + 16'(4 * low));
+
+    // the partitions hold the limits read back
+    granted_before = granted_total[high];
+    request(high, 12);
+    wait_cycles(12 * 16 + 100);
+    expect_equal("axi_withdrawn", granted_total[high] - granted_before, 9, "grants of link 40 priority 6 without returns");
+    granted_before = granted_total[low];
+    request(low, limit_written[low] + 3);
+    wait_cycles((limit_written[low] + 3) * 16 + 100);
+    expect_equal("axi_withdrawn", granted_total[low] - granted_before, limit_written[low],
+                 "grants of link 5 priority 3 without returns");
+    peer_group_on[0] = 1;
+    peer_group_on[2] = 1;
+    drain();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3566,6 +4021,9 @@ module cbfc_tb;
       "pairs": test_pairs();
       "short_reset": test_short_reset();
       "rx_reset": test_rx_reset();
+      "restart_number": test_restart_number();
+      "idle_credit": test_idle_credit();
+      "axi_withdraw": test_axi_withdraw();
       default: begin
         $display("ERROR unknown test %s", name);
         error_count++;
