@@ -56,9 +56,26 @@ with value 1000, its held header 1000 stale, counter 3, and the block itself
 as the reset side), ``idle_credit`` after ``latency`` (the loopback case: all
 8 cells granted, the credit cell 255 to 287 cycles after the last data
 launch) and ``axi_withdraw`` after ``axi_reset`` (LIMIT of link 40 keeps 9,
-link 5 reads 7 or 100, no response). Each failed on the RTL of release 1.1 and
-passes on the mended RTL, at both levels. The reference model learns each
-pair's first number after power-up, since the banks then hold any value.
+link 5 reads 7 or 100, no response). On the RTL of release 1.1 they failed as
+follows, at both levels, and on the mended RTL they pass:
+
+.. code-block:: text
+
+   restart_number_receive     grants of (2, 1) after the restart, old header 1000 and headers 1001 to 1003 is 5, expected 3
+   restart_number_reset_side  number that the restart of (6, 4) carried is 0, expected 2
+   idle_credit                cells of (3, 2) granted is 4, expected 8
+   axi_withdrawn              LIMIT of link 40 priority 6 after the withdrawn write is 1000, expected 9
+
+The read of ``axi_withdraw`` passes on both: a read changes nothing, and the
+reset drops its response, so the ports cannot tell the two designs apart. The
+reference model learns each pair's first number after power-up, since the
+banks then hold any value, and every run also passed from all-ones and from
+random initial values. Since the model follows the mended rules throughout,
+every run of the list now fails on release 1.1's RTL, most of them on the idle
+rule. Three more checks answer mutants that survived a second draw of the
+partition's mutants (the header pointer after a reset, the first resync after
+a reset, pending credits across a resync). The bench takes 14 to 17 s of
+simulation a level.
 
 Layout
 ------
