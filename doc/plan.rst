@@ -661,8 +661,8 @@ synthesized cell area plus the macros. The core lies 1.08 um inside the
 outline at top and bottom, so it holds 328 rows. From here on and in the run
 records, utilization is the area of the standard cells and the register files
 over the whole core, the ratio by which the outline is sized and which the
-flow's stage report and the floorplan check give: the partition signed off in s10 (layout lg-022)
-fills 56.1% after placement and 59.8% routed, 2.0 points of it the 770 lane
+flow's stage report and the floorplan check give: the partition of lg-023
+fills 56.2% after placement and 60.5% routed, 2.0 points of it the 770 lane
 repeaters of the second column, which the locked outline cannot make room
 for. The check allows 2 points over 54%, so the placed figure stands in the
 pending list.
@@ -795,29 +795,35 @@ and at least 95% of the trunk wire must lie on them.
      - Insertion delay
      - Skew
    * - Partition, clock pin to flops
-     - 169 to 240 ps in the slow view
-     - 67.1 ps
+     - 221.8 to 278.7 ps from the port, 179 to 240 ps from the pin in the
+       slow view
+     - 56.9 ps
    * - Top, ``core_clk`` port to top flops
-     - 490.6 to 578.7 ps
-     - 88.2 ps
+     - 479.1 to 573.0 ps
+     - 94.0 ps
    * - Top, ``core_clk`` port to partition pins
      - set by the balance step, see below
      - not a register skew
    * - Whole die
-     - at most 595 ps, 578.7 ps built
-     - at most 100 ps, 88.2 ps built
+     - at most 595 ps, 573.0 ps built
+     - at most 100 ps, 99.6 ps built
 
-The figures are those of top-eco-31 with lg-019 from the clock tree script,
+The figures are those of top-eco-38 with lg-023 from the clock tree script,
 on sign-off's parasitics. The first plan gave the partition pins and the
 top's flops one window of 40 ps ending at 345 ps. Since every partition
-register follows its pin by 169 to 240 ps, that budget could not meet 100 ps
+register follows its pin by 179 to 240 ps, that budget could not meet 100 ps
 across the hierarchy, and the top's tree is deeper than its own spread needs
 because its taps must reach the partitions' registers. The partition pins are
 therefore not budgeted on their own. The top's balance step treats each leaf
 net of the partition pins as a group of registers whose arrival is the pins'
 arrival plus the mean of the view's shortest and longest insertion, and
 delays it to 25 ps ahead of the top's mean. The lead covers the derate that
-flat timing gives the partition's own tree, which the view leaves out.
+flat timing gives the partition's own tree, which the view leaves out. The
+balance step judges arrivals on placement estimates, and the routed trees of
+the cell bus stages came out up to 60 ps earlier (top-eco-37). The routed
+ECO therefore puts a balance buffer in front of each clock gate whose
+registers lie on average more than 90 ps before the top's latest register,
+and in front of each ungated register more than 95 ps before it.
 
 The gated ``axi_clk`` subtree is balanced with ``core_clk``, because the AXI
 logic exchanges data with the core logic at each AXI edge.
