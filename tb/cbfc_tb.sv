@@ -2167,6 +2167,15 @@ module cbfc_tb;
     wait_cycles(16);
     drive_core_rst_n = 1;
     drive_axi_rst_n = 1;
+    // a netlist starts from random flops, which can show fields and grants before the reset acts: they are
+    // dropped from the history and the numbers learnt from them forgotten, since nothing leaves between the
+    // reset and the end of the clears
+    for (int g = 0; g < GROUPS; g++)
+      for (int h = 0; h < HISTORY; h++) begin
+        grant_history[g][h] = '0;
+        credit_out_history[g][h] = '0;
+      end
+    cbfc_ref_model::power_up();
     wait_ready();
     check_register(ADDRESS_ID);
     check_register(ADDRESS_CONTROL);
