@@ -28,4 +28,8 @@ The bench's model learnt the pair's number from it, so it expected its later
 fields to count from 0, while the pair's freed word held 8622. The RTL runs
 start from known state and do not show this. The bench now drops the fields
 and grants of its history and forgets the numbers learnt when the reset of its
-bring-up has acted (runs/036); the whole run has not been repeated.
+bring-up has acted (commit 5abfbae). Rebuilt by hand on the synthesized
+partition, the runs workload, core_reset then short_reset, and limits then
+pass from seeds 1 and 2, except limits from seed 2, which misses
+``grant_round_robin`` once (group 0, priority 0 granted link 0, expected 5),
+a miss not yet explained. The whole run has not been repeated.
