@@ -282,7 +282,7 @@ Faults after release 1.1 and review of the mended rules
 Three faults were found in the signed-off design of release 1.1, each with a
 legal input that it handled wrongly (rows U1 to U3). The rules that mend them
 changed the protocol, and they were reviewed in the same way, against the
-requirements and the plan (rows U4 to U10). U9 and U10 are open.
+requirements and the plan (rows U4 to U10).
 
 .. list-table::
    :header-rows: 1
@@ -366,13 +366,17 @@ requirements and the plan (rows U4 to U10). U9 and U10 are open.
        the limit write: 14 credits for 10 buffers. The Specification's own
        condition, a resync of the pair since the drain, is safe.
      - serious
-     - Open. The Interface's procedure does not yet say how software sees
-       that a resync of every pair has arrived since the drain.
-     - none
+     - The procedure waits for a resync of every pair after the clip count
+       is quiet, before the limit write. Software clears the link's sequence
+       flag and reads it clear after nine deadline windows, so eight whole
+       windows each had a resync in consecutive priorities.
+     - none (procedure text)
    * - U10
      - The integration notes say that the peer's sequence check takes the first
        restart of a link without raising its flag. After a second reset, whose
        first restart follows a restart, the flag rises and the step repeats.
      - minor
-     - Open.
-     - none
+     - The integration notes say that the first restart after ordinary
+       resyncs is taken without the flag, and that a second reset can raise
+       it once, after which the step is repeated.
+     - none (text)

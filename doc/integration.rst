@@ -354,7 +354,12 @@ Software brings each group of the reset side back as follows.
        trip of the link, then write them. Credit cells must be on at the peer
        during the wait (its IDLE_TIME not 0), or its pending credits for cells
        sent before the reset come back only with its next headers, after the
-       limits are written, and are counted a second time.
+       limits are written, and are counted a second time. Before the limits
+       are written, a resync of every pair must have arrived since the wait
+       ended, so that a credit cell lost in the drain is restored while the
+       limit is still 0. Write 1 to the link's SEQ_FLAG bit on the reset side,
+       wait 9 x 16 x RESYNC_DEADLINE cycles and read the bit. If it is set,
+       repeat the wait from the write.
    * - 6
      - reset side
      - Write RESYNC_INTERVAL back if step 2 changed it.
@@ -362,9 +367,15 @@ Software brings each group of the reset side back as follows.
 The wait of step 3 lets earlier events reach the statistics SRAM, so only
 restarts sent after this reset are counted. Eight restarts with a clear flag
 are consecutive priorities, one on each pair. The peer's sequence check takes
-the first restart of a link without raising its flag. A flag set in step 3
-means that a restart was out of turn or a deadline window passed without a
-resync while the reset side was down. The peer needs no other action, and
+the first restart that follows ordinary resyncs on a link without raising its
+flag. When the reset side is reset again while its restarts are still going
+round, the first restart of the new rotation follows a restart, and it raises
+the flag when its priority is out of turn. A flag set in step 3 means that a
+restart was out of turn or a deadline window passed without a resync while the
+reset side was down. Step 3 is then repeated, and the next eight restarts are
+in turn. With a clear flag over nine deadline windows (step 5), each of the
+eight whole windows had a resync, in consecutive priorities, so every pair has
+had one. The peer needs no other action, and
 software never sets a CONTROL bit on a running link.
 
 Credits lost by a reset

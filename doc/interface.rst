@@ -807,9 +807,18 @@ follows.
    stopped growing for the peer's IDLE_TIME plus one link round trip. Credit
    cells must be on at the peer during the wait (its IDLE_TIME not 0), or its
    pending credits for those cells come back only with its next headers, after
-   the limits are written, and are counted a second time. The returns that
-   arrive meanwhile are clipped at the limit of 0 and counted. Then write the
-   limits.
+   the limits are written, and are counted a second time. Then wait until a
+   resync of every pair of the link has arrived, because a credit cell lost
+   in the drain is restored only by its pair's next resync, and after a limit
+   write that restore would count its credits on top of the limit. Write 1 to
+   the link's SEQ_FLAG bit at this block and wait nine deadline windows
+   (9 x 16 x RESYNC_DEADLINE cycles). If the bit is still clear, each of the
+   eight whole windows in the wait had a resync and the resyncs were
+   consecutive priorities, so every pair has had one. If it is set, start
+   again from the clear. RESYNC_DEADLINE must not be 0 and must be at least
+   the peer's RESYNC_INTERVAL + 32, as in step 2. The returns and restores
+   that arrive meanwhile are clipped at the limit of 0 and counted. Then
+   write the limits.
 
 Credits that were pending in this block when it was reset are lost to the
 peer's counters and are not brought back (see *Madtom-CBFC Specification*,
