@@ -1334,6 +1334,10 @@ module cbfc_tb;
         pass("grant_request");
       request_table[pair]--;
       touched_pairs.push_back(pair);
+
+      // the picker moves its pointer on every grant, so the model does too where the pick goes unchecked
+      data_pointer[g][int'(grant[10:8])] = (int'(grant[14:11]) + 1) % LINKS;
+      priority_picked[g][int'(grant[10:8])] = 1;
     end
     if (launch) begin
       launch_link = grant[15] ? g * LINKS + int'(grant[14:11]) : g * LINKS + field_link(launched);
@@ -1554,8 +1558,6 @@ module cbfc_tb;
         if (!priority_picked[g][grant_priority] && links[0] && links[LINKS-1:1] != '0)
           first_pick_tied[g][grant_priority] = 1;
       end
-      data_pointer[g][grant_priority] = (int'(grant[14:11]) + 1) % LINKS;
-      priority_picked[g][grant_priority] = 1;
     end
   endfunction
 
