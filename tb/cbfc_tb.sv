@@ -2858,6 +2858,40 @@ module cbfc_tb;
       peer_group_on[g] = 1;
   endtask
 
+  // a restore and a newer return of one pair on consecutive edges, in every group
+  // the counter steps from 2 to 3 and then 4, so that both sums written at once (3 or 4 is 7) would show in the
+  // credits of the next grants
+  task automatic restore_meets_return();
+    int pair [GROUPS];
+    bit peer_was_on [GROUPS];
+    logic [47:0] lost;
+
+    note("restore meeting a return");
+    for (int g = 0; g < GROUPS; g++) begin
+      peer_was_on[g] = peer_group_on[g];
+      peer_group_on[g] = 0;
+      pair[g] = pair_of(g, 14, 5);
+      write_limit(g * LINKS + 14, 5, 8);
+      request(pair[g], 6);
+    end
+    wait_cycles(200);
+    for (int g = 0; g < GROUPS; g++) begin
+      lost = peer_header_of(pair[g], 1, KIND_HEADER);
+      inject(g, peer_resync(pair[g]), 0);
+      inject(g, peer_header_of(pair[g], 1, KIND_HEADER), 1);
+    end
+    for (int g = 0; g < GROUPS; g++)
+      wait_injected(g);
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_equal("case_restore_meets_return", cbfc_ref_model::counter[pair[g]], 4,
+                   $sformatf("counter of group %0d after a restore and a return", g));
+      request(pair[g], 4);
+    end
+    wait_cycles(100);
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = peer_was_on[g];
+  endtask
+
   // field order
   task automatic test_order();
     int links [$];
@@ -2921,6 +2955,8 @@ module cbfc_tb;
     wait_injected(g);
     expect_equal("r8_resync_race", cbfc_ref_model::returned[c].cumulative, peer_cumulative[c], "returned count after the race");
     request(c, 4);
+
+    restore_meets_return();
 
     // fields two cycles after a restart
     note("fields two cycles after a restart");
