@@ -9,10 +9,10 @@ The layouts are byte-equal to those that s12 and s-top-09 signed off:
 dc3c140df54d8012 (sha256, first 16 digits). ``make pin-orders
 clock-trunk-reports`` there left the committed copies unchanged.
 
-The first release run of the partition, with the clone outside the project's
-parent folder, passed but read no locked limits (``N/A lock there is no
-../shared/lock``). The clone was moved beside the project's folder and both
-release runs below ran there.
+The first release run of the partition, with the clone in a folder that
+had no copy of the locked limits beside it, passed but compared no limits
+(its lock check read N/A). The clone was moved to where the locked limits
+are found, and both release runs below ran there.
 
 Partition, with the release bars
 --------------------------------
