@@ -175,14 +175,17 @@ module cbfc_lg_picker
     end
   end
 
-  // idle restarts at 2 because the candidate and pick stages see it two cycles late
-  // a resync cell carries no pending credits, so it leaves the idle count running
+  // idle restarts at 2 because the candidate and pick stages see it two cycles late. A resync cell carries no
+  // pending credits, so it does not restart the count, and its slot was no slot for data, so it takes the 16
+  // cycles of that slot off the count, down to 0: the count then reads 1 after the cycle of the launch
   for (genvar l = 0; l < LINKS; l++) begin : g_link_timer
     logic launch;
     logic idle_restart;
+    logic idle_lower;
 
     assign launch = next_onehot[l];
     assign idle_restart = launch && !resync_launch;
+    assign idle_lower = launch && resync_launch;
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
@@ -199,6 +202,8 @@ module cbfc_lg_picker
         idle[l] <= '0;
       end else if (idle_restart) begin
         idle[l] <= 8'd2;
+      end else if (idle_lower) begin
+        idle[l] <= (idle[l] > 8'd16) ? idle[l] - 8'd15 : 8'd1;
       end else begin
         idle[l] <= (idle[l] == 8'hff) ? 8'hff : idle[l] + 8'd1;
       end
