@@ -369,7 +369,12 @@ begin
       launch.value := pending[l];
       pending[l] := 0;
     endif;
-    since_launch[l] := 0;
+    -- a resync takes only its own slot off the idle count, which at IDLE_TIME = LINK_GAP leaves 0
+    if launch.kind = resync then
+      since_launch[l] := since_launch[l] - LINK_GAP;
+    else
+      since_launch[l] := 0;
+    endif;
   endif;
 
   -- freed word read-modify-write, the sequence numbers are left to the message model
