@@ -44,6 +44,10 @@ set bus_buffer BUFx24_ASAP7_75t_L
 set bus_receiver BUFx6f_ASAP7_75t_L
 # the region is widened by the strip of cell bus launch buffers east of its srams
 set launch_strip_width 3.888
+# the srams stand this much further west. with the strip 77% full after the route, the routed ecos' hold
+# buffers and sized registers there were legalized up to 50 um away, across the srams (top-eco-39), and with
+# 1.08 um nine registers in it still found room for a larger size only 24 to 33 um away (top-eco-45)
+set launch_strip_room 2.16
 
 # clock tree
 set clock_wire_layer M6

@@ -29,6 +29,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # new misses, so there are up to three rounds. clock buffers keep their sizes: sizing up the west trunk moved
 # the launch clock of output ports and cost 5.9 ps of hold there (top-eco-30)
 set slew_limit 66.0
+set eco_move_limit 12.0
 set drive_steps {
   BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
   INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
@@ -49,6 +50,13 @@ proc size_up {inst} {
 }
 
 set tried [dict create]
+set repeater_sites [dict create]
+proc instance_name {inst} {
+  if {[catch {get_full_name $inst} name]} {
+    set name [$inst getName]
+  }
+  return $name
+}
 for {set round 1} {$round <= 5} {incr round} {
   set slow_nets {}
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
@@ -67,8 +75,10 @@ for {set round 1} {$round <= 5} {incr round} {
 
   remove_fillers
   set masters [dict create]
+  set orients [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set orients [$inst getName] [$inst getOrient]
   }
   global_route -start_incremental
 
@@ -106,8 +116,9 @@ for {set round 1} {$round <= 5} {incr round} {
       }
       lassign [$driver getLocation] driver_x driver_y
       set middle [list [expr {($driver_x + $x / [llength $loads]) / 2}] [expr {($driver_y + $y / [llength $loads]) / 2}]]
-      insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L -location [lmap value $middle {microns $value}] \
-        -buffer_name slew_eco -net_name slew_eco_net
+      set repeater [insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location [lmap value $middle {microns $value}] -buffer_name slew_eco -net_name slew_eco_net]
+      dict set repeater_sites [instance_name $repeater] $middle
       incr buffered
       continue
     }
@@ -126,8 +137,9 @@ for {set round 1} {$round <= 5} {incr round} {
 
     # a logic gate that cannot be sized drives its wire through a buffer beside it
     lassign [$driver getLocation] driver_x driver_y
-    insert_buffer -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L -location [list [microns $driver_x] [microns $driver_y]] \
-      -buffer_name slew_eco -net_name slew_eco_net
+    set repeater [insert_buffer -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L \
+      -location [list [microns $driver_x] [microns $driver_y]] -buffer_name slew_eco -net_name slew_eco_net]
+    dict set repeater_sites [instance_name $repeater] [list $driver_x $driver_y]
     incr buffered
   }
   puts "eco slew, round $round: [dict size $slow_nets] nets over $slew_limit ps, $sized drivers sized up, $buffered repeaters,\
@@ -148,7 +160,59 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   join_regions
   detailed_placement
-  foreach inst $locked {
+
+  # a sized cell that found no room near its site takes back its old size and site, and its net gets a
+  # repeater in the next round. registers sized up in the full strip beside the srams were legalized 20 to
+  # 50 um away, which slowed their own nets and took their clock pins to 58 ps (top-eco-39). a repeater
+  # that found no room near its site is taken out again, since one 40 to 58 um away made its net slower
+  set reverted {}
+  set removed {}
+  foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      if {[dict exists $repeater_sites $name]} {
+        lassign [dict get $repeater_sites $name] site_x site_y
+        lassign [$inst getLocation] x y
+        if {abs($x - $site_x) + abs($y - $site_y) > [dbu $eco_move_limit]} {
+          lappend removed $inst
+        }
+      }
+      continue
+    }
+    lassign [dict get $masters $name] master_name old_x old_y
+    lassign [$inst getLocation] x y
+    set moved [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$moved > [dbu 2]} {
+      puts "eco slew, round $round: $name moved [format %.1f [microns $moved]] um"
+    }
+    if {$moved > [dbu $eco_move_limit]} {
+      $inst swapMaster [[ord::get_db] findMaster $master_name]
+      $inst setOrient [dict get $orients $name]
+      $inst setLocation $old_x $old_y
+      $inst setPlacementStatus LOCKED
+      lappend reverted $inst
+    }
+  }
+  set restored_nets {}
+  if {[llength $removed]} {
+    foreach inst $removed {
+      lappend restored_nets [[[$inst findITerm A] getNet] getName]
+    }
+    remove_buffers [get_cells [lmap inst $removed {$inst getName}]]
+    set kept {}
+    foreach inst $changed {
+      if {$inst ni $removed} {
+        lappend kept $inst
+      }
+    }
+    set changed $kept
+  }
+  if {[llength $reverted]} {
+    detailed_placement
+  }
+  puts "eco slew, round $round: [llength $reverted] sized cells moved over $eco_move_limit um and were put back,\
+    [llength $removed] repeaters taken out"
+  foreach inst [concat $locked $reverted] {
     $inst setPlacementStatus PLACED
   }
 
@@ -159,6 +223,12 @@ for {set round 1} {$round <= 5} {incr round} {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach name $restored_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
     }
   }
   foreach net [dict values $nets] {

@@ -42,7 +42,7 @@ lassign $macro_halo halo_x halo_y
 set rams [find_blocks fakeram_256x64]
 set ram [$db findMaster fakeram_256x64]
 set ram_height [microns [$ram getHeight]]
-set ram_x [expr {floor(($region_width - 2 * $halo_x - $launch_strip_width - [microns [$ram getWidth]]) / 0.054) * 0.054}]
+set ram_x [expr {floor(($region_width - 2 * $halo_x - $launch_strip_width - $launch_strip_room - [microns [$ram getWidth]]) / 0.054) * 0.054}]
 set gap [expr {($die_height - 2 * $margin_y - [llength $rams] * $ram_height) / ([llength $rams] + 1)}]
 set y [expr {$margin_y + $gap}]
 foreach inst $rams {
