@@ -106,3 +106,15 @@ top-eco-35,2026-12-23,cbfc_top,6_eco stopped in the shift pass (placement check:
 top-eco-36,2026-12-23,cbfc_top,6_eco (moved cells legalized; sign-off hold at FF -4.9 ps func and -6.8 ps shift on cell bus inputs),13.7,0.0,4.0,not recorded (incremental),0,80486.4
 top-eco-37,2026-12-23,cbfc_top,6_eco (input hold margin 28 ps; sign-off slack passes; clock tree script 117.0 ps of skew),15.5,0.0,4.0,not recorded (incremental),0,80525.0
 top-eco-38,2026-12-23,cbfc_top,6_eco (19 clock delay buffers at early gates and registers; skew 94.0 ps top and 99.6 ps flat),12.8,0.0,4.0,not recorded (incremental),0,80549.3
+lg-024,2026-12-23,cbfc_link_group,5_final (a resync launch takes its slot off the link's idle count),53.9,0.0,9.9,11 (global route overflow tracks),0,10095.7
+top-047,2026-12-23,cbfc_top,5_final (with lg-024),51.6,0.0,-15.8,not recorded,0,80357.9
+top-eco-39,2026-12-23,cbfc_top,6_eco (with top-047; five slew rounds legalized sized registers 20 to 50 um away across the srams: 98 limit misses and 58.3 ps at register clock pins),20.8,0.0,3.9,not recorded (incremental),0,80563.9
+top-048,2026-12-23,cbfc_top,5_final (srams 1.08 um further west),39.5,0.0,-43.1,not recorded,0,80183.2
+top-eco-40,2026-12-23,cbfc_top,6_eco (with top-048; 47 limit misses and 57.4 ps at register clock pins after five slew rounds),39.0,0.0,4.0,not recorded (incremental),0,80577.6
+top-eco-41,2026-12-23,cbfc_top,6_eco stopped in the slew pass (placement check: sized cells put back without their orientation),not reached,not reached,not reached,not recorded (incremental),10,not reached
+top-eco-42,2026-12-23,cbfc_top,6_eco (with top-048; sized cells that moved over 5 um put back with their orientation: 47 limit misses and 57 ps at register clock pins; repeaters legalized 40 to 58 um away),not recorded,not recorded,not recorded,not recorded (incremental),not recorded,not recorded
+top-eco-43,2026-12-23,cbfc_top,6_eco (with top-047 rebuilt; sized cells that moved over 5 um put back: repeaters then legalized 30 to 58 um away),-59.5,-202.7,3.3,not recorded (incremental),0,80583.3
+top-eco-44,2026-12-23,cbfc_top,6_eco (with top-048 rebuilt; far repeaters taken out as well: 9 nets left over 66 ps; sign-off electrical 21 pins over at SS),39.2,0.0,4.0,not recorded (incremental),0,80570.8
+top-eco-45,2026-12-23,cbfc_top,6_eco (as top-eco-44 with a 12 um limit: the nine registers found room only 24 to 33 um away),39.2,0.0,4.0,not recorded (incremental),0,80570.8
+top-051,2026-12-23,cbfc_top,5_final (srams 2.16 um further west),60.6,0.0,-19.8,1 (global route overflow tracks),0,80092.5
+top-eco-46,2026-12-23,cbfc_top,6_eco (with top-051; no net over 66 ps after the hold passes; 8 clock pins at 45 to 52 ps),63.9,0.0,3.9,not recorded (incremental),0,80567.3
