@@ -30,6 +30,7 @@ module cbfc_tb;
   localparam int FLAG_CLEAR_EDGE = 2;
   localparam int LIMIT_GRANT_ALLOWANCE = 3;
   localparam int RESET_DEPTH = 6;
+  localparam int PICKER_RESET_EDGE = 10;
   localparam int ONE_US = 900;
 
   // reset and clear
@@ -245,9 +246,9 @@ module cbfc_tb;
   longint last_launch [ALL_LINKS];
   longint previous_launch [ALL_LINKS];
   bit launched_since_reset [ALL_LINKS];
-  longint idle_launch [ALL_LINKS];
-  longint previous_idle_launch [ALL_LINKS];
-  bit idle_launched_since_reset [ALL_LINKS];
+  int idle_base [ALL_LINKS];
+  longint idle_from [ALL_LINKS];
+  int launch_idle [ALL_LINKS];
   int request_table [ALL_PAIRS];
   logic [GROUP_PAIRS-1:0] positive_ring [GROUPS][RING];
   logic [GROUP_PAIRS-1:0] requested_ring [GROUPS][RING];
@@ -488,6 +489,8 @@ module cbfc_tb;
     for (int link = 0; link < ALL_LINKS; link++) begin
       port_last_launch[link] = -1000;
       launch_gap[link] = 1000;
+      idle_base[link] = 0;
+      idle_from[link] = 0;
     end
     window_start = 0;
     window_end = 0;
@@ -590,9 +593,7 @@ module cbfc_tb;
       last_launch[link] = -1000;
       previous_launch[link] = -1000;
       launched_since_reset[link] = 0;
-      idle_launch[link] = -1000;
-      previous_idle_launch[link] = -1000;
-      idle_launched_since_reset[link] = 0;
+      launch_idle[link] = 0;
       header_pointer[link] = 0;
     end
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
@@ -1211,6 +1212,11 @@ module cbfc_tb;
     return field;
   endfunction
 
+  // the top holds the partitions' reset for at least 8 cycles
+  function automatic longint partition_release();
+    return release_cycle > model_reset_edge + 8 ? release_cycle : model_reset_edge + 8;
+  endfunction
+
   // one model edge, MODEL_LAG cycles behind the ports
   function automatic void model_step(int g, longint e);
     logic [47:0] field;
@@ -1238,6 +1244,13 @@ module cbfc_tb;
 
     if (e == model_reset_edge && g == 0)
       reset_bench_model();
+
+    // idle counts held at 0 while the reset holds the picker
+    if (e >= model_reset_edge + PICKER_RESET_EDGE && (in_reset || e < partition_release() + PICKER_RESET_EDGE))
+      for (int link = g * LINKS; link < (g + 1) * LINKS; link++) begin
+        idle_base[link] = 0;
+        idle_from[link] = e;
+      end
     checking = !(e >= model_reset_edge - MODEL_LAG && e < model_blind_until + RETURN_EDGE + 2);
 
     field = field_history[g][slot(e - RETURN_EDGE)];
@@ -1348,10 +1361,16 @@ module cbfc_tb;
       previous_launch[launch_link] = last_launch[launch_link];
       last_launch[launch_link] = e;
       launched_since_reset[launch_link] = 1;
-      if (launched[47:46] != KIND_RESYNC) begin
-        previous_idle_launch[launch_link] = idle_launch[launch_link];
-        idle_launch[launch_link] = e;
-        idle_launched_since_reset[launch_link] = 1;
+      // the picker sees a launch in its count from edge e + 2. A resync takes its 16 cycles off the count of
+      // edge e + 1, which has already counted the launch cycle, and the count runs on from there
+      launch_idle[launch_link] = idle_count(launch_link, e);
+      if (launched[47:46] == KIND_RESYNC) begin
+        idle_base[launch_link] = idle_count(launch_link, e + 1) > 16 ? idle_count(launch_link, e + 1) - 16 : 0;
+        idle_from[launch_link] = e + 1;
+      end
+      else begin
+        idle_base[launch_link] = 0;
+        idle_from[launch_link] = e;
       end
       launches[g]++;
       if (grant[15])
@@ -1474,6 +1493,13 @@ module cbfc_tb;
     return !(e >= config_uncertain_from[g] && e <= config_uncertain_to[g]);
   endfunction
 
+  // idle count that the pick at edge e sees
+  function automatic int idle_count(int link, longint e);
+    longint count;
+    count = idle_base[link] + (e - idle_from[link]);
+    return count > 255 ? 255 : int'(count);
+  endfunction
+
   // pick candidates
   function automatic logic [LINKS-1:0] available_links(int g, longint e);
     logic [LINKS-1:0] available;
@@ -1517,8 +1543,7 @@ module cbfc_tb;
       for (int l = 0; l < LINKS; l++) begin
         int link;
         link = g * LINKS + l;
-        if (available[l] && pending_links[l] && idle_launched_since_reset[link]
-            && e - idle_launch[link] >= model_idle_time)
+        if (available[l] && pending_links[l] && idle_count(link, e) >= model_idle_time)
           credit_candidate = 1;
       end
     end
@@ -1652,9 +1677,8 @@ module cbfc_tb;
         fail("restart_hold_header", "credit cell in restart hold");
       else if (settled)
         pass("restart_hold_header");
-      if (settled && (model_idle_time == 0 || pick - previous_idle_launch[link] < model_idle_time))
-        fail("credit_cell_idle", $sformatf("credit cell on link %0d only %0d cycles after its last data or credit cell",
-                                          link, pick - previous_idle_launch[link]));
+      if (settled && (model_idle_time == 0 || launch_idle[link] < model_idle_time))
+        fail("credit_cell_idle", $sformatf("credit cell on link %0d at idle count %0d", link, launch_idle[link]));
       else
         pass("credit_cell_idle");
       choice = header_choice(link, pick);
@@ -3902,7 +3926,10 @@ module cbfc_tb;
     settle_statistics('{0, 1, 2, 3, 16, 22}, 1);
   endtask
 
-  // resync cells every 192 cycles on a link must not keep it from a credit cell, with every field looped back
+  // resync cells every 192 cycles on a link must not keep it from a credit cell, with every field looped back.
+  // Each resync of link 3 takes 16 cycles off its count, and one or two of them fall in the wait for 255, so
+  // the cell leaves 271 or 287 cycles after the last data launch, or a cycle later when another link's resync
+  // takes that slot
   task automatic test_idle_credit();
     int pair;
     longint fourth;
@@ -3948,7 +3975,7 @@ module cbfc_tb;
     expect_equal("idle_credit", granted_total[pair] - granted_before, 8, "cells of (3, 2) granted");
     if (credit_cell < 0)
       fail("idle_credit", "no credit cell of (3, 2) left in 3,000 cycles");
-    else if (credit_cell - fourth < 255 || credit_cell - fourth > 255 + 32)
+    else if (credit_cell - fourth < 255 + 16 || credit_cell - fourth > 255 + 2 * 16 + 1)
       fail("idle_credit", $sformatf("credit cell of (3, 2) left %0d cycles after the last data launch",
                                     credit_cell - fourth));
     else
