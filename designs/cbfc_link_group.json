@@ -34,7 +34,7 @@
     "seconds": 20,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=loaded",
       "+test=core_reset +then=short_reset",
       "+test=axi_reset +then=axi_withdraw",
       "+test=loss",

@@ -40,7 +40,7 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=loaded",
       "+test=core_reset +then=short_reset",
       "+test=axi_reset +then=axi_withdraw",
       "+test=loss",

@@ -46,6 +46,9 @@ module cbfc_tb;
   localparam int WHEEL = 256;
   localparam int FLUSH_WAIT = 700;
   localparam int CELL_WORDS = 24;
+  localparam int LOADED_WARM_UP = 1000;
+  localparam int LOADED_WINDOW = 6000;
+  localparam real LOADED_DATA_RATE = 3.54;
   localparam int GROUP_PAIRS = LINKS * PRIORITIES;
 
   // ports
@@ -405,6 +408,12 @@ module cbfc_tb;
   logic [47:0] held_back_field;
   bit loopback_on;
 
+  // loaded loop, every field back on its own link and every grant released
+  bit loaded_on;
+  logic [47:0] loop_ring [GROUPS][32];
+  logic [15:0] release_ring [GROUPS][32];
+  longint loop_last [ALL_LINKS];
+
   // scripted AXI cycles, one entry for each axi_clk edge
   typedef struct {
     bit awvalid;
@@ -509,6 +518,8 @@ module cbfc_tb;
     held_back_taken = 0;
     held_back_field = '0;
     loopback_on = 0;
+    loaded_on = 0;
+    clear_loop();
     axi_scripted = 0;
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
       far_word[pair] = '0;
@@ -756,6 +767,12 @@ module cbfc_tb;
     if (field[47:46] == KIND_RESYNC && field_sequence(field) == 0)
       restarts_seen[pair_of(g, field_link(field), field_priority(field))]++;
     far_receive(g, field);
+    if (loaded_on) begin
+      if (field[47:46] != KIND_IDLE)
+        loop_field(g, field);
+      if (grant[15])
+        loop_release(g, pair);
+    end
     if ((field[47:46] == KIND_CREDIT || field[47:46] == KIND_RESYNC) && window_open)
       window_launches++;
     if (grant[15] && window_open) begin
@@ -904,7 +921,12 @@ module cbfc_tb;
       release_value = '0;
       request_value = '0;
       if (!in_reset && ready_seen) begin
-        if (loopback_on && g == 0) begin
+        if (loaded_on) begin
+          peer_idle_step(g);
+          field = loop_ring[g][cycle & 31];
+          loop_ring[g][cycle & 31] = '0;
+        end
+        else if (loopback_on && g == 0) begin
           peer_idle_step(g);
           field = credit_out_history[g][slot(cycle - 3)];
         end
@@ -914,8 +936,13 @@ module cbfc_tb;
           peer_idle_step(g);
         if (active || request_inject[g].size() > 0)
           request_value = scheduler_step(g);
-        if (active && releases_on || release_inject[g].size() > 0)
+        if (active && releases_on || release_inject[g].size() > 0) begin
           release_value = release_step(g);
+        end
+        else if (loaded_on) begin
+          release_value = release_ring[g][cycle & 31];
+          release_ring[g][cycle & 31] = '0;
+        end
       end
       else begin
         peer_idle_step(g);
@@ -1062,6 +1089,49 @@ module cbfc_tb;
     count = $urandom_range(release_largest, 1);
     released_total[pair] += count;
     return {1'b1, 4'((pair / PRIORITIES) % LINKS), 3'(pair % PRIORITIES), 8'(count)};
+  endfunction
+
+  // a field comes back 1 to 20 cycles after it left, in order on its link and one a cycle on its group; a link
+  // launches at most once in 16 cycles, so the slot 20 cycles on is always free
+  function automatic void loop_field(int g, logic [47:0] field);
+    int link;
+    longint at;
+    link = g * LINKS + field_link(field);
+    at = cycle + $urandom_range(19, 0);
+    if (at <= loop_last[link])
+      at = loop_last[link] + 1;
+    while (loop_ring[g][at & 31][47:46] != KIND_IDLE)
+      at++;
+    loop_ring[g][at & 31] = field;
+    loop_last[link] = at;
+  endfunction
+
+  // a granted cell is released 1 to 30 cycles after its grant, one release a cycle on its group
+  function automatic void loop_release(int g, int pair);
+    longint at;
+    at = cycle + $urandom_range(29, 0);
+    while (release_ring[g][at & 31][15])
+      at++;
+    release_ring[g][at & 31] = {1'b1, 4'((pair / PRIORITIES) % LINKS), 3'(pair % PRIORITIES), 8'd1};
+    released_total[pair]++;
+  endfunction
+
+  function automatic bit loop_empty();
+    for (int g = 0; g < GROUPS; g++)
+      for (int n = 0; n < 32; n++)
+        if (loop_ring[g][n][47:46] != KIND_IDLE || release_ring[g][n][15])
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic void clear_loop();
+    for (int g = 0; g < GROUPS; g++)
+      for (int n = 0; n < 32; n++) begin
+        loop_ring[g][n] = '0;
+        release_ring[g][n] = '0;
+      end
+    for (int link = 0; link < ALL_LINKS; link++)
+      loop_last[link] = -1000;
   endfunction
 
   // peer buffers drain during a reset too
@@ -3986,6 +4056,82 @@ module cbfc_tb;
       peer_group_on[g] = 1;
   endtask
 
+  // every link of every partition loaded at the reset values, with every field looped back to its own link
+  task automatic test_loaded();
+    int waited;
+
+    // the resyncs stop before the reset, because a resync picked as the reset arrives has taken its number but
+    // never leaves, and the model would then number the pair one short
+    note("loopback of every link, requests on every pair");
+    traffic_on = 0;
+    releases_on = 0;
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd0);
+    wait_cycles(64);
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = 0;
+    drive_core_rst_n = 0;
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    for (int p = 0; p < ALL_PAIRS; p++)
+      credits_lost[p] = 0;
+    clear_loop();
+    loaded_on = 1;
+    wait_ready();
+    write_register(ADDRESS_CONTROL, 32'h0);
+    for (int link = 0; link < ALL_LINKS; link++)
+      for (int q = 0; q < PRIORITIES; q++)
+        write_limit(link, q, 255);
+    for (int g = 0; g < GROUPS; g++) begin
+      request_pairs[g].delete();
+      release_pairs[g].delete();
+      for (int p = 0; p < LINKS * PRIORITIES; p++)
+        request_pairs[g].push_back(g * LINKS * PRIORITIES + p);
+    end
+    request_target = 4;
+    request_largest = 4;
+    traffic_on = 1;
+
+    note("warm-up");
+    wait_cycles(LOADED_WARM_UP);
+    window_launches = 0;
+    window_data = 0;
+    window_open = 1;
+    window_start = cycle;
+    wait_cycles(LOADED_WINDOW);
+    window_open = 0;
+    window_end = cycle;
+    $display("FIGURE loaded_gcells_per_s %0.4f", real'(window_launches) / (real'(window_end - window_start) * period_ns));
+    $display("FIGURE loaded_gcells_data_per_s %0.4f", real'(window_data) / (real'(window_end - window_start) * period_ns));
+    if (real'(window_data) < LOADED_DATA_RATE * real'(window_end - window_start) * period_ns)
+      fail("loaded_data_rate", $sformatf("%0d data grants in %0d cycles", window_data, window_end - window_start));
+    else
+      pass("loaded_data_rate");
+
+    // the last pending credits leave in credit cells once the links fall idle
+    note("drain");
+    traffic_on = 0;
+    waited = 0;
+    while ((!loop_empty() || cycle - last_grant_cycle < 64) && waited < 3000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    wait_cycles(MODEL_LAG + 64);
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      if (requested_outstanding[pair] != 0)
+        fail("loaded_drain", $sformatf("pair %0d keeps %0d cells requested", pair, requested_outstanding[pair]));
+      else if (cbfc_ref_model::pending[pair] != 0)
+        fail("loaded_drain", $sformatf("pair %0d keeps %0d credits pending", pair, cbfc_ref_model::pending[pair]));
+      else if (cbfc_ref_model::counter[pair] != cbfc_ref_model::limit[pair])
+        fail("loaded_drain", $sformatf("pair %0d has %0d credits of its limit %0d after the drain", pair,
+                                       cbfc_ref_model::counter[pair], cbfc_ref_model::limit[pair]));
+      else
+        pass("loaded_drain");
+    end
+    loaded_on = 0;
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = 1;
+  endtask
+
   // valids withdrawn by axi_rst_n before the block's ready: nothing is performed and nothing answered
   task automatic axi_withdrawn(bit write, logic [15:0] first_address, logic [15:0] reset_address);
     axi_cycle_t step;
@@ -4097,6 +4243,7 @@ module cbfc_tb;
       "rx_reset": test_rx_reset();
       "restart_number": test_restart_number();
       "idle_credit": test_idle_credit();
+      "loaded": test_loaded();
       "axi_withdraw": test_axi_withdraw();
       default: begin
         $display("ERROR unknown test %s", name);
