@@ -30,6 +30,7 @@ module cbfc_tb;
   localparam int FLAG_CLEAR_EDGE = 2;
   localparam int LIMIT_GRANT_ALLOWANCE = 3;
   localparam int RESET_DEPTH = 6;
+  localparam int PICKER_RESET_EDGE = 10;
   localparam int ONE_US = 900;
 
   // reset and clear
@@ -45,6 +46,9 @@ module cbfc_tb;
   localparam int WHEEL = 256;
   localparam int FLUSH_WAIT = 700;
   localparam int CELL_WORDS = 24;
+  localparam int LOADED_WARM_UP = 1000;
+  localparam int LOADED_WINDOW = 6000;
+  localparam real LOADED_DATA_RATE = 3.54;
   localparam int GROUP_PAIRS = LINKS * PRIORITIES;
 
   // ports
@@ -245,9 +249,9 @@ module cbfc_tb;
   longint last_launch [ALL_LINKS];
   longint previous_launch [ALL_LINKS];
   bit launched_since_reset [ALL_LINKS];
-  longint idle_launch [ALL_LINKS];
-  longint previous_idle_launch [ALL_LINKS];
-  bit idle_launched_since_reset [ALL_LINKS];
+  int idle_base [ALL_LINKS];
+  longint idle_from [ALL_LINKS];
+  int launch_idle [ALL_LINKS];
   int request_table [ALL_PAIRS];
   logic [GROUP_PAIRS-1:0] positive_ring [GROUPS][RING];
   logic [GROUP_PAIRS-1:0] requested_ring [GROUPS][RING];
@@ -404,6 +408,12 @@ module cbfc_tb;
   logic [47:0] held_back_field;
   bit loopback_on;
 
+  // loaded loop, every field back on its own link and every grant released
+  bit loaded_on;
+  logic [47:0] loop_ring [GROUPS][32];
+  logic [15:0] release_ring [GROUPS][32];
+  longint loop_last [ALL_LINKS];
+
   // scripted AXI cycles, one entry for each axi_clk edge
   typedef struct {
     bit awvalid;
@@ -488,6 +498,8 @@ module cbfc_tb;
     for (int link = 0; link < ALL_LINKS; link++) begin
       port_last_launch[link] = -1000;
       launch_gap[link] = 1000;
+      idle_base[link] = 0;
+      idle_from[link] = 0;
     end
     window_start = 0;
     window_end = 0;
@@ -506,6 +518,8 @@ module cbfc_tb;
     held_back_taken = 0;
     held_back_field = '0;
     loopback_on = 0;
+    loaded_on = 0;
+    clear_loop();
     axi_scripted = 0;
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
       far_word[pair] = '0;
@@ -590,9 +604,7 @@ module cbfc_tb;
       last_launch[link] = -1000;
       previous_launch[link] = -1000;
       launched_since_reset[link] = 0;
-      idle_launch[link] = -1000;
-      previous_idle_launch[link] = -1000;
-      idle_launched_since_reset[link] = 0;
+      launch_idle[link] = 0;
       header_pointer[link] = 0;
     end
     for (int pair = 0; pair < ALL_PAIRS; pair++) begin
@@ -755,6 +767,12 @@ module cbfc_tb;
     if (field[47:46] == KIND_RESYNC && field_sequence(field) == 0)
       restarts_seen[pair_of(g, field_link(field), field_priority(field))]++;
     far_receive(g, field);
+    if (loaded_on) begin
+      if (field[47:46] != KIND_IDLE)
+        loop_field(g, field);
+      if (grant[15])
+        loop_release(g, pair);
+    end
     if ((field[47:46] == KIND_CREDIT || field[47:46] == KIND_RESYNC) && window_open)
       window_launches++;
     if (grant[15] && window_open) begin
@@ -903,7 +921,12 @@ module cbfc_tb;
       release_value = '0;
       request_value = '0;
       if (!in_reset && ready_seen) begin
-        if (loopback_on && g == 0) begin
+        if (loaded_on) begin
+          peer_idle_step(g);
+          field = loop_ring[g][cycle & 31];
+          loop_ring[g][cycle & 31] = '0;
+        end
+        else if (loopback_on && g == 0) begin
           peer_idle_step(g);
           field = credit_out_history[g][slot(cycle - 3)];
         end
@@ -913,8 +936,13 @@ module cbfc_tb;
           peer_idle_step(g);
         if (active || request_inject[g].size() > 0)
           request_value = scheduler_step(g);
-        if (active && releases_on || release_inject[g].size() > 0)
+        if (active && releases_on || release_inject[g].size() > 0) begin
           release_value = release_step(g);
+        end
+        else if (loaded_on) begin
+          release_value = release_ring[g][cycle & 31];
+          release_ring[g][cycle & 31] = '0;
+        end
       end
       else begin
         peer_idle_step(g);
@@ -1061,6 +1089,49 @@ module cbfc_tb;
     count = $urandom_range(release_largest, 1);
     released_total[pair] += count;
     return {1'b1, 4'((pair / PRIORITIES) % LINKS), 3'(pair % PRIORITIES), 8'(count)};
+  endfunction
+
+  // a field comes back 1 to 20 cycles after it left, in order on its link and one a cycle on its group; a link
+  // launches at most once in 16 cycles, so the slot 20 cycles on is always free
+  function automatic void loop_field(int g, logic [47:0] field);
+    int link;
+    longint at;
+    link = g * LINKS + field_link(field);
+    at = cycle + $urandom_range(19, 0);
+    if (at <= loop_last[link])
+      at = loop_last[link] + 1;
+    while (loop_ring[g][at & 31][47:46] != KIND_IDLE)
+      at++;
+    loop_ring[g][at & 31] = field;
+    loop_last[link] = at;
+  endfunction
+
+  // a granted cell is released 1 to 30 cycles after its grant, one release a cycle on its group
+  function automatic void loop_release(int g, int pair);
+    longint at;
+    at = cycle + $urandom_range(29, 0);
+    while (release_ring[g][at & 31][15])
+      at++;
+    release_ring[g][at & 31] = {1'b1, 4'((pair / PRIORITIES) % LINKS), 3'(pair % PRIORITIES), 8'd1};
+    released_total[pair]++;
+  endfunction
+
+  function automatic bit loop_empty();
+    for (int g = 0; g < GROUPS; g++)
+      for (int n = 0; n < 32; n++)
+        if (loop_ring[g][n][47:46] != KIND_IDLE || release_ring[g][n][15])
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic void clear_loop();
+    for (int g = 0; g < GROUPS; g++)
+      for (int n = 0; n < 32; n++) begin
+        loop_ring[g][n] = '0;
+        release_ring[g][n] = '0;
+      end
+    for (int link = 0; link < ALL_LINKS; link++)
+      loop_last[link] = -1000;
   endfunction
 
   // peer buffers drain during a reset too
@@ -1211,6 +1282,11 @@ module cbfc_tb;
     return field;
   endfunction
 
+  // the top holds the partitions' reset for at least 8 cycles
+  function automatic longint partition_release();
+    return release_cycle > model_reset_edge + 8 ? release_cycle : model_reset_edge + 8;
+  endfunction
+
   // one model edge, MODEL_LAG cycles behind the ports
   function automatic void model_step(int g, longint e);
     logic [47:0] field;
@@ -1238,6 +1314,13 @@ module cbfc_tb;
 
     if (e == model_reset_edge && g == 0)
       reset_bench_model();
+
+    // idle counts held at 0 while the reset holds the picker
+    if (e >= model_reset_edge + PICKER_RESET_EDGE && (in_reset || e < partition_release() + PICKER_RESET_EDGE))
+      for (int link = g * LINKS; link < (g + 1) * LINKS; link++) begin
+        idle_base[link] = 0;
+        idle_from[link] = e;
+      end
     checking = !(e >= model_reset_edge - MODEL_LAG && e < model_blind_until + RETURN_EDGE + 2);
 
     field = field_history[g][slot(e - RETURN_EDGE)];
@@ -1348,10 +1431,16 @@ module cbfc_tb;
       previous_launch[launch_link] = last_launch[launch_link];
       last_launch[launch_link] = e;
       launched_since_reset[launch_link] = 1;
-      if (launched[47:46] != KIND_RESYNC) begin
-        previous_idle_launch[launch_link] = idle_launch[launch_link];
-        idle_launch[launch_link] = e;
-        idle_launched_since_reset[launch_link] = 1;
+      // the picker sees a launch in its count from edge e + 2. A resync takes its 16 cycles off the count of
+      // edge e + 1, which has already counted the launch cycle, and the count runs on from there
+      launch_idle[launch_link] = idle_count(launch_link, e);
+      if (launched[47:46] == KIND_RESYNC) begin
+        idle_base[launch_link] = idle_count(launch_link, e + 1) > 16 ? idle_count(launch_link, e + 1) - 16 : 0;
+        idle_from[launch_link] = e + 1;
+      end
+      else begin
+        idle_base[launch_link] = 0;
+        idle_from[launch_link] = e;
       end
       launches[g]++;
       if (grant[15])
@@ -1474,6 +1563,13 @@ module cbfc_tb;
     return !(e >= config_uncertain_from[g] && e <= config_uncertain_to[g]);
   endfunction
 
+  // idle count that the pick at edge e sees
+  function automatic int idle_count(int link, longint e);
+    longint count;
+    count = idle_base[link] + (e - idle_from[link]);
+    return count > 255 ? 255 : int'(count);
+  endfunction
+
   // pick candidates
   function automatic logic [LINKS-1:0] available_links(int g, longint e);
     logic [LINKS-1:0] available;
@@ -1517,8 +1613,7 @@ module cbfc_tb;
       for (int l = 0; l < LINKS; l++) begin
         int link;
         link = g * LINKS + l;
-        if (available[l] && pending_links[l] && idle_launched_since_reset[link]
-            && e - idle_launch[link] >= model_idle_time)
+        if (available[l] && pending_links[l] && idle_count(link, e) >= model_idle_time)
           credit_candidate = 1;
       end
     end
@@ -1652,9 +1747,8 @@ module cbfc_tb;
         fail("restart_hold_header", "credit cell in restart hold");
       else if (settled)
         pass("restart_hold_header");
-      if (settled && (model_idle_time == 0 || pick - previous_idle_launch[link] < model_idle_time))
-        fail("credit_cell_idle", $sformatf("credit cell on link %0d only %0d cycles after its last data or credit cell",
-                                          link, pick - previous_idle_launch[link]));
+      if (settled && (model_idle_time == 0 || launch_idle[link] < model_idle_time))
+        fail("credit_cell_idle", $sformatf("credit cell on link %0d at idle count %0d", link, launch_idle[link]));
       else
         pass("credit_cell_idle");
       choice = header_choice(link, pick);
@@ -3902,7 +3996,10 @@ module cbfc_tb;
     settle_statistics('{0, 1, 2, 3, 16, 22}, 1);
   endtask
 
-  // resync cells every 192 cycles on a link must not keep it from a credit cell, with every field looped back
+  // resync cells every 192 cycles on a link must not keep it from a credit cell, with every field looped back.
+  // Each resync of link 3 takes 16 cycles off its count, and one or two of them fall in the wait for 255, so
+  // the cell leaves 271 or 287 cycles after the last data launch, or a cycle later when another link's resync
+  // takes that slot
   task automatic test_idle_credit();
     int pair;
     longint fourth;
@@ -3948,13 +4045,89 @@ module cbfc_tb;
     expect_equal("idle_credit", granted_total[pair] - granted_before, 8, "cells of (3, 2) granted");
     if (credit_cell < 0)
       fail("idle_credit", "no credit cell of (3, 2) left in 3,000 cycles");
-    else if (credit_cell - fourth < 255 || credit_cell - fourth > 255 + 32)
+    else if (credit_cell - fourth < 255 + 16 || credit_cell - fourth > 255 + 2 * 16 + 1)
       fail("idle_credit", $sformatf("credit cell of (3, 2) left %0d cycles after the last data launch",
                                     credit_cell - fourth));
     else
       pass("idle_credit");
     wait_cycles(100);
     loopback_on = 0;
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = 1;
+  endtask
+
+  // every link of every partition loaded at the reset values, with every field looped back to its own link
+  task automatic test_loaded();
+    int waited;
+
+    // the resyncs stop before the reset, because a resync picked as the reset arrives has taken its number but
+    // never leaves, and the model would then number the pair one short
+    note("loopback of every link, requests on every pair");
+    traffic_on = 0;
+    releases_on = 0;
+    write_register(ADDRESS_RESYNC_INTERVAL, 32'd0);
+    wait_cycles(64);
+    for (int g = 0; g < GROUPS; g++)
+      peer_group_on[g] = 0;
+    drive_core_rst_n = 0;
+    wait_cycles(16);
+    drive_core_rst_n = 1;
+    for (int p = 0; p < ALL_PAIRS; p++)
+      credits_lost[p] = 0;
+    clear_loop();
+    loaded_on = 1;
+    wait_ready();
+    write_register(ADDRESS_CONTROL, 32'h0);
+    for (int link = 0; link < ALL_LINKS; link++)
+      for (int q = 0; q < PRIORITIES; q++)
+        write_limit(link, q, 255);
+    for (int g = 0; g < GROUPS; g++) begin
+      request_pairs[g].delete();
+      release_pairs[g].delete();
+      for (int p = 0; p < LINKS * PRIORITIES; p++)
+        request_pairs[g].push_back(g * LINKS * PRIORITIES + p);
+    end
+    request_target = 4;
+    request_largest = 4;
+    traffic_on = 1;
+
+    note("warm-up");
+    wait_cycles(LOADED_WARM_UP);
+    window_launches = 0;
+    window_data = 0;
+    window_open = 1;
+    window_start = cycle;
+    wait_cycles(LOADED_WINDOW);
+    window_open = 0;
+    window_end = cycle;
+    $display("FIGURE loaded_gcells_per_s %0.4f", real'(window_launches) / (real'(window_end - window_start) * period_ns));
+    $display("FIGURE loaded_gcells_data_per_s %0.4f", real'(window_data) / (real'(window_end - window_start) * period_ns));
+    if (real'(window_data) < LOADED_DATA_RATE * real'(window_end - window_start) * period_ns)
+      fail("loaded_data_rate", $sformatf("%0d data grants in %0d cycles", window_data, window_end - window_start));
+    else
+      pass("loaded_data_rate");
+
+    // the last pending credits leave in credit cells once the links fall idle
+    note("drain");
+    traffic_on = 0;
+    waited = 0;
+    while ((!loop_empty() || cycle - last_grant_cycle < 64) && waited < 3000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    wait_cycles(MODEL_LAG + 64);
+    for (int pair = 0; pair < ALL_PAIRS; pair++) begin
+      if (requested_outstanding[pair] != 0)
+        fail("loaded_drain", $sformatf("pair %0d keeps %0d cells requested", pair, requested_outstanding[pair]));
+      else if (cbfc_ref_model::pending[pair] != 0)
+        fail("loaded_drain", $sformatf("pair %0d keeps %0d credits pending", pair, cbfc_ref_model::pending[pair]));
+      else if (cbfc_ref_model::counter[pair] != cbfc_ref_model::limit[pair])
+        fail("loaded_drain", $sformatf("pair %0d has %0d credits of its limit %0d after the drain", pair,
+                                       cbfc_ref_model::counter[pair], cbfc_ref_model::limit[pair]));
+      else
+        pass("loaded_drain");
+    end
+    loaded_on = 0;
     for (int g = 0; g < GROUPS; g++)
       peer_group_on[g] = 1;
   endtask
@@ -4070,6 +4243,7 @@ module cbfc_tb;
       "rx_reset": test_rx_reset();
       "restart_number": test_restart_number();
       "idle_credit": test_idle_credit();
+      "loaded": test_loaded();
       "axi_withdraw": test_axi_withdraw();
       default: begin
         $display("ERROR unknown test %s", name);
