@@ -309,8 +309,9 @@ requirements and the plan (rows U4 to U10).
        due a credit cell. Four released credits of (3, 2) never leave, and
        the pair stops after 4 of its 8 cells.
      - serious
-     - A resync launch leaves the idle count running. Only data and
-       credit-cell launches restart it.
+     - A resync launch no longer restarts the idle count. Only data and
+       credit-cell launches restart it, and a resync takes off only the 16
+       cycles of its own slot (U7).
      - ``+test=idle_credit``
    * - U3
      - A write offered at a0 and withdrawn by a master in reset at a1 is
@@ -350,9 +351,10 @@ requirements and the plan (rows U4 to U10).
        resync 16 cycles later, since the link has had no data launch for 32
        cycles. Data grants fall below the 3.55 per ns of the Specification.
      - minor
-     - The figure is restated from the workload run. The launch rate stays one
-       cell per cycle.
-     - ``+test=workload``
+     - A resync launch takes the 16 cycles of its slot off the idle count, to
+       no less than 0, so the slot after a resync carries data again, and U2's
+       case still passes. Data grants reach 3.5557 per ns in the workload run.
+     - ``+test=workload`` then ``loaded``, ``+test=idle_credit``
    * - U8
      - The AXI channel's command register now takes address and data from the
        pins, where the documents said every input has a port register.

@@ -534,11 +534,18 @@ the cycles already counted issues the request at once. While the register is 0,
 no cycles are counted. Successive resyncs of a group therefore leave at least RESYNC_INTERVAL cycles
 apart, and at most RESYNC_INTERVAL + 32 cycles apart.
 
-A link becomes due a credit cell IDLE_TIME cycles after its last data or
-credit-cell launch (but not before the 16 cycles of the link rule have passed),
-when it has pending credits and its group is not in restart hold. A resync cell
-does not restart that count, because it carries no pending credits. At the end
-of the reset all links count as having launched.
+A link becomes due a credit cell when its idle count reaches IDLE_TIME (but
+not before the 16 cycles of the link rule have passed), while it has pending
+credits and its group is not in restart hold. The idle count rises by one each
+cycle up to 255 and restarts at a data or credit-cell launch of the link. A
+resync launch does not restart it, because a resync cell carries no pending
+credits. It takes the 16 cycles of the resync's slot off the count instead, to
+no less than 0, before that cycle is counted, because the link had no slot for
+data in them. With IDLE_TIME at 17 or more, a link that launches data or a
+resync in every slot it has is therefore never due, and a link with pending
+credits and no data still becomes due when its resyncs come more often than
+IDLE_TIME. At the end of the reset all links count
+as having launched.
 
 The cell bus is a two-stage pipeline. ``cell_out_valid`` in cycle c + 2 equals
 ``cell_in_valid`` in cycle c, and ``cell_out`` equals ``cell_in`` of cycle c

@@ -260,10 +260,17 @@ launches exactly one cell per cycle when all links have work.
 
 Control cells go ahead of data. When an available link has the pending resync
 request, the resync cell is launched. Otherwise a credit cell is launched on an
-available link that has had no data or credit-cell launch for at least the
-idle time, has some
+available link whose idle count has reached the idle time, that has some
 pending credits and whose group is not in restart hold, with the links taken in
 round-robin order. Otherwise the picker grants data.
+
+Each link has an idle count, which rises by one each cycle up to 255 and
+restarts at a data or credit-cell launch of the link. A resync launch takes the
+16 cycles of its slot off the count, to no less than 0, and does not restart
+it. The resync carries no pending credits, and its slot was not free for data,
+so a fully loaded link sends its credits in the header of its next data cell,
+while a link without data still becomes due a credit cell when its resyncs
+come more often than the idle time.
 
 The data candidates are the pairs on available links whose request count is
 above zero and which are eligible. The highest priority wins (7 is highest), and
@@ -443,11 +450,11 @@ Each copy admits 3.6 G cells/s, because each of the four partitions launches one
 cell per cycle at 0.9 GHz. One cell per link per 16 cycles on 16 links is one
 launch per cycle, and the picker must not lose a slot. Resync and credit cells
 take slots from data. At the resync interval's reset value of 64 cycles, about
-one slot in 70 carries a resync. At the idle time's reset value of 32 cycles, a
-fully loaded link whose slot went to a resync has had no data launch for 32
-cycles at its next slot, so a credit cell takes that slot as well when the link
-has pending credits, and data grants alone reach about 3.51 cells per ns
-(3.5145 in the workload run). A pair of a partition then gets a resync once in
+one slot in 70 carries a resync. A resync takes its slot off the link's idle
+count, so at the idle time's reset value of 32 cycles a fully loaded link whose
+slot went to a resync launches data at its next slot, with its pending credits
+in the header, and data grants alone reach about 3.55 cells per ns (3.5557 in
+the workload run). A pair of a partition then gets a resync once in
 about 9,000 cycles (10 us), and a link once in about 1,150 cycles, well inside
 the deadline's reset value of 4,096 cycles.
 
