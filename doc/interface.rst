@@ -748,6 +748,9 @@ reset for at least 8 cycles, because a shorter one ends at the partition pin
 before it has reached the partition's units, and a grant picked in between
 would leave during the bank clear. The top therefore holds the reset of the
 partitions and of their group logic until 8 cycles after a reset began. A
+field that the picker launches in the cycles before the reset reaches it does
+not appear at ``s_credit_out``, but its freed word is written, so the restart
+of that pair carries a number one past the last field of the pair that left. A
 reset of 8 cycles or more reaches them unchanged. The cell bus and the rest of
 the top follow ``core_rst_n`` without this hold.
 

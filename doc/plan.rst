@@ -327,7 +327,11 @@ peer after the restart. The link layer can hold a header for the next data cell
 of its link across the reset, which can leave long after the restarts. A launch
 whose field leaves the block always completes the write of its freed word, even
 when a reset begins in between, so every field launched before the reset is
-numbered at or before the restart's number. Such a field that arrives after
+numbered at or before the restart's number. A launch picked while the reset is
+still on its way to the picker also writes its freed word, but the ports drop
+its cell, so that pair's restart and later fields are numbered one further on
+than its last field that left. The peer takes the restart's number as it
+comes. Such a field that arrives after
 the restart is stale at the peer, within the newer window of 16,383 fields of
 its pair, and every field launched after the restart is newer. No resync brings
 their credits back, because both words restart from a count of 0. A field that

@@ -252,6 +252,8 @@ module cbfc_tb;
   int idle_base [ALL_LINKS];
   longint idle_from [ALL_LINKS];
   int launch_idle [ALL_LINKS];
+  bit reset_skip_open [ALL_PAIRS];
+  int reset_skips [GROUPS];
   int request_table [ALL_PAIRS];
   logic [GROUP_PAIRS-1:0] positive_ring [GROUPS][RING];
   logic [GROUP_PAIRS-1:0] requested_ring [GROUPS][RING];
@@ -600,6 +602,10 @@ module cbfc_tb;
   // state a core reset clears
   function automatic void reset_bench_model();
     cbfc_ref_model::reset_core();
+    for (int pair = 0; pair < ALL_PAIRS; pair++)
+      reset_skip_open[pair] = 1;
+    for (int g = 0; g < GROUPS; g++)
+      reset_skips[g] = 0;
     for (int link = 0; link < ALL_LINKS; link++) begin
       last_launch[link] = -1000;
       previous_launch[link] = -1000;
@@ -1726,6 +1732,7 @@ module cbfc_tb;
       pair = link * PRIORITIES + choice;
       header_pointer[link] = choice;
       cbfc_ref_model::learn_number(pair_of(g, field_link(launched), field_priority(launched)), launched);
+      take_reset_skip(g, launched);
       expected = cbfc_ref_model::launch_credit_field(pair, KIND_HEADER);
       last_snapshot_pair[g] = pair;
       last_snapshot_edge[g] = pick + SNAPSHOT_AFTER_PICK;
@@ -1761,6 +1768,7 @@ module cbfc_tb;
       pair = link * PRIORITIES + choice;
       header_pointer[link] = choice;
       cbfc_ref_model::learn_number(pair_of(g, field_link(launched), field_priority(launched)), launched);
+      take_reset_skip(g, launched);
       expected = cbfc_ref_model::launch_credit_field(pair, KIND_CREDIT);
       last_snapshot_pair[g] = pair;
       last_snapshot_edge[g] = pick + SNAPSHOT_AFTER_PICK;
@@ -1778,6 +1786,7 @@ module cbfc_tb;
         return;
       end
       cbfc_ref_model::learn_number(pair, launched);
+      take_reset_skip(g, launched);
       expected = cbfc_ref_model::launch_resync(pair, hold_now[g]);
       if (launched !== expected)
         fail("resync_field", $sformatf("resync %s, expected %s", show_field(launched), show_field(expected)));
@@ -1797,6 +1806,32 @@ module cbfc_tb;
     return -1;
   endfunction
 
+  // a launch picked while the reset is on its way to the picker writes its freed word, but the ports drop its
+  // cell at once, so the first field of a pair after a reset may be one number further on. There are at most
+  // as many such launches in a group as cycles in that wait
+  function automatic void take_reset_skip(int g, logic [47:0] launched);
+    int pair;
+    logic [14:0] word_number;
+    logic [14:0] seen;
+    logic [23:0] value;
+
+    pair = pair_of(g, field_link(launched), field_priority(launched));
+    if (!reset_skip_open[pair])
+      return;
+    reset_skip_open[pair] = 0;
+    value = field_value(launched);
+    seen = field_sequence(launched) == 0 ? value[14:0] : cbfc_ref_model::previous_sequence(field_sequence(launched));
+    word_number = cbfc_ref_model::freed[pair].sequence_number;
+    if (seen != cbfc_ref_model::next_sequence(word_number))
+      return;
+    reset_skips[g]++;
+    if (reset_skips[g] > PICKER_RESET_EDGE)
+      fail("reset_skip", $sformatf("group %0d: %0d pairs one number on after the reset", g, reset_skips[g]));
+    else
+      pass("reset_skip");
+    cbfc_ref_model::freed[pair].sequence_number = seen;
+  endfunction
+
   // follow a field that the model cannot judge
   function automatic void follow_launch_field(int g, longint pick, logic [47:0] launched);
     int pair;
@@ -1806,6 +1841,7 @@ module cbfc_tb;
       return;
     pair = pair_of(g, field_link(launched), field_priority(launched));
     cbfc_ref_model::learn_number(pair, launched);
+    reset_skip_open[pair] = 0;
     word = cbfc_ref_model::freed[pair];
     if (launched[47:46] == KIND_RESYNC) begin
       word.last_resync = word.cumulative;
@@ -1834,6 +1870,7 @@ module cbfc_tb;
       return;
     pair = pair_of(g, field_link(launched), field_priority(launched));
     cbfc_ref_model::learn_number(pair, launched);
+    reset_skip_open[pair] = 0;
     if (!(launched[47:46] == KIND_RESYNC && field_sequence(launched) == 0))
       cbfc_ref_model::freed[pair].sequence_number = field_sequence(launched);
   endfunction
