@@ -353,7 +353,8 @@ requirements and the plan (rows U4 to U10).
      - minor
      - A resync launch takes the 16 cycles of its slot off the idle count, to
        no less than 0, so the slot after a resync carries data again, and U2's
-       case still passes. Data grants reach 3.5557 per ns in the workload run.
+       case still passes. Data grants reach 3.5554 per ns in sign-off's
+       workload run.
      - ``+test=workload`` then ``loaded``, ``+test=idle_credit``
    * - U8
      - The AXI channel's command register now takes address and data from the

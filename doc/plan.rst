@@ -457,7 +457,7 @@ take slots from data. At the resync interval's reset value of 64 cycles, about
 one slot in 70 carries a resync. A resync takes its slot off the link's idle
 count, so at the idle time's reset value of 32 cycles a fully loaded link whose
 slot went to a resync launches data at its next slot, with its pending credits
-in the header, and data grants alone reach about 3.55 cells per ns (3.5557 in
+in the header, and data grants alone reach about 3.55 cells per ns (3.5554 in
 the workload run). A pair of a partition then gets a resync once in
 about 9,000 cycles (10 us), and a link once in about 1,150 cycles, well inside
 the deadline's reset value of 4,096 cycles.
