@@ -1,22 +1,24 @@
 name,figure,value
-cbfc_link_group,bench_gcells_data_per_s,3.5145
+cbfc_link_group,bench_gcells_data_per_s,3.5554
 cbfc_link_group,bench_gcells_per_s,3.6004
 cbfc_link_group,bench_latency_resync_cycles,7
 cbfc_link_group,bench_latency_return_cycles,6
+cbfc_link_group,bench_loaded_gcells_data_per_s,3.5516
+cbfc_link_group,bench_loaded_gcells_per_s,3.6004
 cbfc_link_group,bench_rx_reset_credits_short,4
 cbfc_link_group,bench_rx_reset_credits_short_after_recovery,0
-cbfc_link_group,cell_area_um2,9213.58
+cbfc_link_group,cell_area_um2,9109.5
 cbfc_link_group,core_area_um2,16871.7
 cbfc_link_group,die_area_um2,17440
 cbfc_link_group,excepted_endpoints,0
 cbfc_link_group,exceptions,2
-cbfc_link_group,hold_slack_ns,0.010692
+cbfc_link_group,hold_slack_ns,0.010163
 cbfc_link_group,period_ns,1.111
-cbfc_link_group,power_mw,41.8285
-cbfc_link_group,setup_slack_ns,0.080163
-cbfc_link_group,synth_cells,40930
+cbfc_link_group,power_mw,41.5065
+cbfc_link_group,setup_slack_ns,0.082861
+cbfc_link_group,synth_cells,41140
 cbfc_link_group,timed_endpoints,35660
-cbfc_link_group,wire_length_um,383719
+cbfc_link_group,wire_length_um,389187
 cbfc_top,bench_gcells_data_per_s,3.5145
 cbfc_top,bench_gcells_per_s,3.6004
 cbfc_top,bench_latency_resync_cycles,7
