@@ -19,21 +19,23 @@ cbfc_link_group,setup_slack_ns,0.082861
 cbfc_link_group,synth_cells,41140
 cbfc_link_group,timed_endpoints,35660
 cbfc_link_group,wire_length_um,389187
-cbfc_top,bench_gcells_data_per_s,3.5145
+cbfc_top,bench_gcells_data_per_s,3.5554
 cbfc_top,bench_gcells_per_s,3.6004
 cbfc_top,bench_latency_resync_cycles,7
 cbfc_top,bench_latency_return_cycles,6
+cbfc_top,bench_loaded_gcells_data_per_s,3.5516
+cbfc_top,bench_loaded_gcells_per_s,3.6004
 cbfc_top,bench_rx_reset_credits_short,4
 cbfc_top,bench_rx_reset_credits_short_after_recovery,0
-cbfc_top,cell_area_um2,7777.5
+cbfc_top,cell_area_um2,7795.5
 cbfc_top,core_area_um2,98944.3
 cbfc_top,die_area_um2,100323
 cbfc_top,excepted_endpoints,40
 cbfc_top,exceptions,4
-cbfc_top,hold_slack_ns,0.00442
+cbfc_top,hold_slack_ns,0.004533
 cbfc_top,period_ns,1.111
-cbfc_top,power_mw,203.873
-cbfc_top,setup_slack_ns,0.015143
+cbfc_top,power_mw,202.645
+cbfc_top,setup_slack_ns,0.08398
 cbfc_top,synth_cells,20970
 cbfc_top,timed_endpoints,36294
-cbfc_top,wire_length_um,694418
+cbfc_top,wire_length_um,682475
