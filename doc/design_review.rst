@@ -282,7 +282,7 @@ Faults after release 1.1 and review of the mended rules
 Three faults were found in the signed-off design of release 1.1, each with a
 legal input that it handled wrongly (rows U1 to U3). The rules that mend them
 changed the protocol, and they were reviewed in the same way, against the
-requirements and the plan (rows U4 to U10).
+requirements and the plan (rows U4 to U11).
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +383,13 @@ requirements and the plan (rows U4 to U10).
        resyncs is taken without the flag, and that a second reset can raise
        it once, after which the step is repeated.
      - none (text)
+   * - U11
+     - The Specification said that a launch whose field leaves always writes
+       its freed word, and was silent on a launch picked while a core reset
+       is on its way to the picker. Its word is written but the ports drop
+       its cell, so the pair's restart is one number on from its last field
+       that left, where the bench expected the same number.
+     - minor
+     - The Specification and the Interface state the rule. The peer takes the
+       restart's number as it comes.
+     - ``+test=restart +then=rx_reset`` (bench check ``reset_skip``)
