@@ -672,8 +672,8 @@ synthesized cell area plus the macros. The core lies 1.08 um inside the
 outline at top and bottom, so it holds 328 rows. From here on and in the run
 records, utilization is the area of the standard cells and the register files
 over the whole core, the ratio by which the outline is sized and which the
-flow's stage report and the floorplan check give: the partition of lg-023
-fills 56.2% after placement and 60.5% routed, 2.0 points of it the 770 lane
+flow's stage report and the floorplan check give: the partition of lg-024
+fills 56.3% after placement and 59.8% routed, 2.0 points of it the 770 lane
 repeaters of the second column, which the locked outline cannot make room
 for. The check allows 2 points over 54%, so the placed figure stands in the
 pending list.
@@ -700,7 +700,10 @@ As built (top-042), the die is 469.152 x 213.840 um (2.19:1). The row
 channels are 10.8 um and the column and east channels 11.664 um, and the top
 region is 61.344 um wide, 3.888 um of it the strip of cell bus launch
 buffers. The region is sized from the synthesized top's cells, so it moves
-with them: it was 61.776 um at RTL freeze.
+with them: it was 61.776 um at RTL freeze. The SRAMs stand 2.16 um further
+west than the strip alone would put them, so the strip beside the partitions
+is 7.1 um wide, with room for the cells of the routed ECO (top-eco-46; at
+5.0 um the ECO's cells were placed up to 50 um away, across the SRAMs).
 
 Cell bus
 --------
@@ -806,23 +809,23 @@ and at least 95% of the trunk wire must lie on them.
      - Insertion delay
      - Skew
    * - Partition, clock pin to flops
-     - 221.8 to 278.7 ps from the port, 179 to 240 ps from the pin in the
+     - 220.8 to 279.9 ps from the port, 178 to 241 ps from the pin in the
        slow view
-     - 56.9 ps
+     - 59.0 ps
    * - Top, ``core_clk`` port to top flops
-     - 479.1 to 573.0 ps
-     - 94.0 ps
+     - 491.8 to 584.0 ps
+     - 92.3 ps
    * - Top, ``core_clk`` port to partition pins
      - set by the balance step, see below
      - not a register skew
    * - Whole die
-     - at most 595 ps, 573.0 ps built
-     - at most 100 ps, 99.6 ps built
+     - at most 595 ps, 584.0 ps built
+     - at most 100 ps, 92.3 ps built
 
-The figures are those of top-eco-38 with lg-023 from the clock tree script,
+The figures are those of top-eco-46 with lg-024 from the clock tree script,
 on sign-off's parasitics. The first plan gave the partition pins and the
 top's flops one window of 40 ps ending at 345 ps. Since every partition
-register follows its pin by 179 to 240 ps, that budget could not meet 100 ps
+register follows its pin by 178 to 241 ps, that budget could not meet 100 ps
 across the hierarchy, and the top's tree is deeper than its own spread needs
 because its taps must reach the partitions' registers. The partition pins are
 therefore not budgeted on their own. The top's balance step treats each leaf
