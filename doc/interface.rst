@@ -540,7 +540,7 @@ credits and its group is not in restart hold. The idle count rises by one each
 cycle up to 255 and restarts at a data or credit-cell launch of the link. A
 resync launch does not restart it, because a resync cell carries no pending
 credits. It takes the 16 cycles of the resync's slot off the count instead, to
-no less than 0, before that cycle is counted, because the link had no slot for
+no less than 0, after that cycle is counted, because the link had no slot for
 data in them. With IDLE_TIME at 17 or more, a link that launches data or a
 resync in every slot it has is therefore never due, and a link with pending
 credits and no data still becomes due when its resyncs come more often than
