@@ -55,7 +55,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
 set clock_max_slew 30
-set clock_root_path {61.888 106.92 159.888 106.92 257.888 106.92}
+# the root chain has a buffer 24 um from the port, since the port's driving cell left 47.7 ps of transition at a
+# buffer 66 um away, over the 45 ps limit on clock transition (top-eco-46), and steps of 78 um from there: with
+# three buffers, steps of 109 um read 45.1 ps (top-052)
+set clock_root_path {23.888 106.92 101.888 106.92 179.888 106.92 257.888 106.92}
 # the taps' chains carry extra buffers where a tap's tree is shallower than the reference's. the row
 # counters' gates take one: with two, their registers were the top's latest, 599 ps in flat timing on
 # sign-off's parasitics (top-eco-25), against the 595 ps limit on insertion. the west
@@ -63,9 +66,13 @@ set clock_root_path {61.888 106.92 159.888 106.92 257.888 106.92}
 # slices' longest, whose registers lie at both ends of the die. each long branch starts with a buffer beside
 # the root, so that the root drives short stubs: driving the four 100 um branches itself, it left 78 to 95 ps
 # of transition at their far ends. the west chain has a buffer at 86 um, since its 117 um step read 70 ps at
-# its end on sign-off's parasitics (top-eco-28)
+# its end on sign-off's parasitics (top-eco-28), and one at 172 um, since the 112 um step before it read 52.0 ps
+# (top-eco-46)
+# the gates take twice the smallest drive, and the builder's buffer behind each gate stands beside it: the smallest
+# gate read up to 47.9 ps with that buffer 10 um away (top-eco-46), and twice its drive 47.5 ps at 29 um (top-054)
+set tree_gate_cell ICGx2_ASAP7_75t_L
 set clock_taps {
-  west {257.888 106.92 144.888 106.92 86.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
+  west {257.888 106.92 171.888 106.92 86.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92 28.0 106.92
     28.0 106.92 28.0 106.92}
   west_cells {28.0 106.92 28.0 106.92 28.0 106.92}
   west_rows {28.0 106.92}

@@ -18,6 +18,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# where a level names one, every clock gate takes that cell before the tree is built, since the builder hangs
+# a strong buffer on each gate's output
+if {[info exists tree_gate_cell]} {
+  set gate_master [[ord::get_db] findMaster $tree_gate_cell]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $tree_gate_cell} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  puts "clock gates: $swapped take $tree_gate_cell"
+}
+
 # a trunk placed by hand: a chain of buffers from the port to the root, and from the root a chain to a tap in
 # each region, which takes the clock pins of that region's cells; the partitions hang on the middle channel's tap.
 # trees are then built below every tap and every clock gate, which the builder would otherwise leave unbuffered
@@ -201,6 +215,26 @@ if {[info exists clock_band_height]} {
     }
   }
   puts "clock band: $twins twin buffers"
+}
+
+# with the gates named by the level, the builder's buffer behind each gate moves beside it, so that the gate
+# drives a stub and the buffer the wire to its tree
+if {[info exists tree_gate_cell]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    incr moved
+  }
+  puts "clock gates: $moved buffers moved beside their gates"
 }
 
 # a tree net is a leaf of the ungated register tree if it drives registers and only buffers lie above it

@@ -34,6 +34,7 @@ set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set orients [$inst getName] [$inst getOrient]
 }
 
 foreach {layer adjustment} $route_layer_adjustments {
@@ -234,10 +235,35 @@ foreach inst [$block getInsts] {
 }
 join_regions
 detailed_placement
-foreach inst $locked {
+
+# a sized cell that found no room near its site takes back its old size and site: an inverter sized up in the
+# full strip beside the srams was legalized 15 um away, which left the register that drives it at 90 ps
+# (top-eco-47)
+set eco_move_limit 12.0
+set reverted {}
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    continue
+  }
+  lassign [dict get $masters $name] master_name old_x old_y
+  lassign [$inst getLocation] x y
+  if {abs($x - $old_x) + abs($y - $old_y) > [dbu $eco_move_limit]} {
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    $inst setOrient [dict get $orients $name]
+    $inst setLocation $old_x $old_y
+    $inst setPlacementStatus LOCKED
+    lappend reverted $inst
+  }
+}
+if {[llength $reverted]} {
+  detailed_placement
+}
+foreach inst [concat $locked $reverted] {
   $inst setPlacementStatus PLACED
 }
-puts "eco cells: [expr {[llength $changed]}] new or resized"
+puts "eco cells: [expr {[llength $changed]}] new or resized, [llength $reverted] sized cells moved over\
+  $eco_move_limit um and put back"
 
 # wires of every net at a changed cell are routed again
 set nets {}

@@ -50,6 +50,21 @@ proc size_up {inst} {
 }
 
 set tried [dict create]
+
+# the box of a net's driver and loads, by their cells' origins
+proc net_box {driver loads} {
+  lassign [$driver getLocation] x_min y_min
+  set x_max $x_min
+  set y_max $y_min
+  foreach load $loads {
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  return [list $x_min $y_min $x_max $y_max]
+}
 set repeater_sites [dict create]
 proc instance_name {inst} {
   if {[catch {get_full_name $inst} name]} {
@@ -68,8 +83,13 @@ for {set round 1} {$round <= 5} {incr round} {
       dict set slow_nets [$net getName] $net
     }
   }
+  # a net is tried twice at most
+  set given_up [dict keys [dict filter $tried script {name tries} {expr {$tries >= 2 && [dict exists $slow_nets $name]}}]]
+  foreach name $given_up {
+    dict unset slow_nets $name
+  }
   if {![dict size $slow_nets]} {
-    puts "eco slew, round $round: no net over $slew_limit ps"
+    puts "eco slew, round $round: no net over $slew_limit ps that was tried less than twice; [llength $given_up] left: [lrange $given_up 0 9]"
     break
   }
 
@@ -103,10 +123,13 @@ for {set round 1} {$round <= 5} {incr round} {
     set master_name [[$driver getMaster] getName]
 
     # a strong driver is slow at its loads only through the wire's own resistance: a repeater halves it
-    # a net still slow after its driver was sized up is long, and takes a repeater halfway
-    set again [dict exists $tried [$net getName]]
-    dict set tried [$net getName] 1
-    if {$again || ([regexp {^BUF(x\w+?)_} $master_name -> size] && $size in {x12 x12f x16f x24})} {
+    # a net still slow after its driver was sized up is long, and takes a repeater halfway. a register that
+    # found no room for a larger size drives a buffer beside it instead: its slow nets ran 20 um to an
+    # inverter, and the strong repeater halfway found no site within the move limit in four rounds (top-eco-47).
+    set tries [expr {[dict exists $tried [$net getName]] ? [dict get $tried [$net getName]] : 0}]
+    dict set tried [$net getName] [expr {$tries + 1}]
+    set register [string match SDF* $master_name]
+    if {($tries && !$register) || ([regexp {^BUF(x\w+?)_} $master_name -> size] && $size in {x12 x12f x16f x24})} {
       set x 0
       set y 0
       foreach load $loads {
@@ -118,15 +141,27 @@ for {set round 1} {$round <= 5} {incr round} {
       set middle [list [expr {($driver_x + $x / [llength $loads]) / 2}] [expr {($driver_y + $y / [llength $loads]) / 2}]]
       set repeater [insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
         -location [lmap value $middle {microns $value}] -buffer_name slew_eco -net_name slew_eco_net]
-      dict set repeater_sites [instance_name $repeater] $middle
+      dict set repeater_sites [instance_name $repeater] [list {*}$middle [net_box $driver $loads]]
       incr buffered
       continue
     }
-    if {[size_up $driver]} {
+    if {!$tries && [size_up $driver]} {
       incr sized
       continue
     }
-    if {[regexp {^(SDF[HL])x([1-4])_(ASAP7_75t_\w+)$} $master_name -> kind size flavor] && $size < 4} {
+    # a register of the low threshold takes its twin of the lowest threshold first, which has the same footprint
+    # and so stays where it is: in the full strip beside the srams a larger size was legalized 23 to 26 um away
+    # (top-eco-49). the swap does not count as a try
+    if {[regexp {^(SDF[HL]x[1-4])_ASAP7_75t_L$} $master_name -> cell]} {
+      set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+      if {$twin ne "NULL"} {
+        $driver swapMaster $twin
+        dict set tried [$net getName] $tries
+        incr sized
+        continue
+      }
+    }
+    if {!$tries && [regexp {^(SDF[HL])x([1-4])_(ASAP7_75t_\w+)$} $master_name -> kind size flavor] && $size < 4} {
       set stronger [[ord::get_db] findMaster ${kind}x[expr {min($size + 2, 4)}]_$flavor]
       if {$stronger ne "NULL"} {
         $driver swapMaster $stronger
@@ -139,7 +174,7 @@ for {set round 1} {$round <= 5} {incr round} {
     lassign [$driver getLocation] driver_x driver_y
     set repeater [insert_buffer -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L \
       -location [list [microns $driver_x] [microns $driver_y]] -buffer_name slew_eco -net_name slew_eco_net]
-    dict set repeater_sites [instance_name $repeater] [list $driver_x $driver_y]
+    dict set repeater_sites [instance_name $repeater] [list $driver_x $driver_y [net_box $driver $loads]]
     incr buffered
   }
   puts "eco slew, round $round: [dict size $slow_nets] nets over $slew_limit ps, $sized drivers sized up, $buffered repeaters,\
@@ -164,16 +199,25 @@ for {set round 1} {$round <= 5} {incr round} {
   # a sized cell that found no room near its site takes back its old size and site, and its net gets a
   # repeater in the next round. registers sized up in the full strip beside the srams were legalized 20 to
   # 50 um away, which slowed their own nets and took their clock pins to 58 ps (top-eco-39). a repeater
-  # that found no room near its site is taken out again, since one 40 to 58 um away made its net slower
+  # that found no room near its site is taken out again, since one 40 to 58 um away made its net slower, unless
+  # it stands within 2 um of the box of its driver and loads, from where it still takes the wire off the driver:
+  # in the full strip, a buffer beside a register found its nearest site 12 to 16 um away, towards the loads,
+  # and was taken out (top-eco-49)
   set reverted {}
   set removed {}
   foreach inst $changed {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
       if {[dict exists $repeater_sites $name]} {
-        lassign [dict get $repeater_sites $name] site_x site_y
+        lassign [dict get $repeater_sites $name] site_x site_y box
+        lassign $box x_min y_min x_max y_max
         lassign [$inst getLocation] x y
-        if {abs($x - $site_x) + abs($y - $site_y) > [dbu $eco_move_limit]} {
+        set grow [dbu 2]
+        set inside [expr {$x >= $x_min - $grow && $x <= $x_max + $grow && $y >= $y_min - $grow && $y <= $y_max + $grow}]
+        if {abs($x - $site_x) + abs($y - $site_y) > [dbu $eco_move_limit] && !$inside} {
+          puts [format "eco slew, round %d: %s legalized %.1f um from its site, at %.1f %.1f outside %s, taken out" \
+            $round $name [microns [expr {abs($x - $site_x) + abs($y - $site_y)}]] [microns $x] [microns $y] \
+            [lmap value $box {microns $value}]]
           lappend removed $inst
         }
       }
