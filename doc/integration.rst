@@ -441,13 +441,14 @@ Known misses
 ------------
 
 - With the coupling between cell bus lanes counted twice, as all lanes
-  switching against their neighbours would give, 4 lane loads are over 70 ps
-  at SS (worst 87.1 ps), on lanes that the router took off their own tracks,
-  and setup through the lanes holds at +4.0 ps. Sign-off counts the coupling
-  once and passes.
+  switching against their neighbours would give, 1 lane load is over 70 ps
+  at SS (84.6 ps on top-eco-51), and setup through the lanes holds at +99.0
+  ps. On an earlier layout (top-eco-38) such loads were on lanes that the
+  router took off their own tracks; this one was not traced. Sign-off counts
+  the coupling once and passes.
 - Setup at the partition's inputs at SS reads about 1 ps more slack with
-  the partition's model than in flat timing, where the slack is 285 ps or
-  more. The model puts the wire of the partition's clock pin as lumped load
+  the partition's model than in flat timing (up to 1.2 ps), where the slack
+  is 337 ps or more (top-eco-51). The model puts the wire of the partition's clock pin as lumped load
   on the pin, where flat timing sees it behind its resistance, so the top's
   driver of that pin reads slower with the model.
 - A core reset of the receiving side of a link alone loses the credits pending

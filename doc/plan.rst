@@ -703,7 +703,9 @@ buffers. The region is sized from the synthesized top's cells, so it moves
 with them: it was 61.776 um at RTL freeze. The SRAMs stand 2.16 um further
 west than the strip alone would put them, so the strip beside the partitions
 is 7.1 um wide, with room for the cells of the routed ECO (top-eco-46; at
-5.0 um the ECO's cells were placed up to 50 um away, across the SRAMs).
+5.0 um the ECO's cells were placed up to 50 um away, across the SRAMs). The
+strip's rows are still full after the ECO (top-eco-51), so the ECO gives a
+register there its lowest-threshold twin in place before a larger size.
 
 Cell bus
 --------
@@ -801,6 +803,13 @@ channels and to the top region. Inside a partition the trunk runs on M5 and M6,
 within the clock band. Nets that drive clock buffers are kept on these layers,
 and at least 95% of the trunk wire must lie on them.
 
+At the top, a chain of four buffers carries the clock from the port, the first
+24 um from it, to the root, and no trunk step between two buffers is longer
+than 102 um. The top's clock gates take twice the smallest drive, with the
+first buffer of each gate's tree beside the gate. No pin of the top's clock
+network is then over the 45 ps limit: 43.2 ps at SS at worst, at an SRAM's
+clock buffer (top-eco-51).
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
@@ -813,16 +822,16 @@ and at least 95% of the trunk wire must lie on them.
        slow view
      - 59.0 ps
    * - Top, ``core_clk`` port to top flops
-     - 491.8 to 584.0 ps
-     - 92.3 ps
+     - 500.5 to 580.8 ps
+     - 80.3 ps
    * - Top, ``core_clk`` port to partition pins
      - set by the balance step, see below
      - not a register skew
    * - Whole die
-     - at most 595 ps, 584.0 ps built
-     - at most 100 ps, 92.3 ps built
+     - at most 595 ps, 580.8 ps built
+     - at most 100 ps, 90.1 ps built
 
-The figures are those of top-eco-46 with lg-024 from the clock tree script,
+The figures are those of top-eco-51 with lg-024 from the clock tree script,
 on sign-off's parasitics. The first plan gave the partition pins and the
 top's flops one window of 40 ps ending at 345 ps. Since every partition
 register follows its pin by 178 to 241 ps, that budget could not meet 100 ps

@@ -201,8 +201,8 @@ for {set round 1} {$round <= 5} {incr round} {
   # 50 um away, which slowed their own nets and took their clock pins to 58 ps (top-eco-39). a repeater
   # that found no room near its site is taken out again, since one 40 to 58 um away made its net slower, unless
   # it stands within 2 um of the box of its driver and loads, from where it still takes the wire off the driver:
-  # in the full strip, a buffer beside a register found its nearest site 12 to 16 um away, towards the loads,
-  # and was taken out (top-eco-49)
+  # in the full strip, buffers beside registers found their nearest sites 23 to 27 um away and were taken out
+  # (top-eco-49), and one that landed 24 um away but between its register and loads was kept (top-eco-51)
   set reverted {}
   set removed {}
   foreach inst $changed {

@@ -118,3 +118,12 @@ top-eco-44,2026-12-23,cbfc_top,6_eco (with top-048 rebuilt; far repeaters taken 
 top-eco-45,2026-12-23,cbfc_top,6_eco (as top-eco-44 with a 12 um limit: the nine registers found room only 24 to 33 um away),39.2,0.0,4.0,not recorded (incremental),0,80570.8
 top-051,2026-12-23,cbfc_top,5_final (srams 2.16 um further west),60.6,0.0,-19.8,1 (global route overflow tracks),0,80092.5
 top-eco-46,2026-12-23,cbfc_top,6_eco (with top-051; no net over 66 ps after the hold passes; 8 clock pins at 45 to 52 ps),63.9,0.0,3.9,not recorded (incremental),0,80567.3
+top-052,2026-12-24,cbfc_top,5_final (three root buffers at 40 and 149 um; west chain buffer at 172 um; gates at twice the smallest drive: root buffer input 45.1 ps),42.0,0.0,-30.1,1 (global route overflow tracks),0,80218.1
+top-053,2026-12-24,cbfc_top,5_final (as top-052 with the trunk nets at twice the width and spacing on M6-M7: root buffer input 47.0 ps),74.4,0.0,-14.7,2 (global route overflow tracks),0,80301.3
+top-054,2026-12-24,cbfc_top,5_final (four root buffers from 24 um; west chain buffer at 172 um; gates at twice the smallest drive: a gate 29 um from its tree buffer at 47.5 ps),28.1,0.0,-21.6,1 (global route overflow tracks),0,80238.2
+top-055,2026-12-24,cbfc_top,5_final (as top-054 with each gate's tree buffer beside it: no clock pin over 45 ps),39.3,0.0,-27.3,3 (global route overflow tracks),0,80108.8
+top-eco-47,2026-12-24,cbfc_top,6_eco (with top-055 and the ECO of top-eco-46: 9 data pins over 70 ps at three registers of the strip; the slew pass repeated one round four times),40.3,0.0,3.7,not recorded (incremental),0,80518.1
+top-eco-48,2026-12-24,cbfc_top,6_eco (slew pass: a register drives a buffer beside it and a net is tried twice: the same 9 pins),40.3,0.0,3.7,not recorded (incremental),0,80518.1
+top-eco-49,2026-12-24,cbfc_top,6_eco (hold pass puts back 9 sized cells moved over 12 um: 7 pins over),40.4,0.0,3.7,not recorded (incremental),0,80517.9
+top-eco-50,2026-12-24,cbfc_top,6_eco (slew pass keeps a repeater inside its net's box: all six landed outside; 7 pins over),40.4,0.0,3.7,not recorded (incremental),0,80517.9
+top-eco-51,2026-12-24,cbfc_top,6_eco (registers of the strip take their lowest-threshold twin in place: no pin over a limit),40.4,0.0,3.7,not recorded (incremental),0,80518.0

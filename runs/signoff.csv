@@ -27,15 +27,15 @@ cbfc_top,bench_loaded_gcells_data_per_s,3.5516
 cbfc_top,bench_loaded_gcells_per_s,3.6004
 cbfc_top,bench_rx_reset_credits_short,4
 cbfc_top,bench_rx_reset_credits_short_after_recovery,0
-cbfc_top,cell_area_um2,7795.5
+cbfc_top,cell_area_um2,7746.22
 cbfc_top,core_area_um2,98944.3
 cbfc_top,die_area_um2,100323
 cbfc_top,excepted_endpoints,40
 cbfc_top,exceptions,4
-cbfc_top,hold_slack_ns,0.004533
+cbfc_top,hold_slack_ns,0.004449
 cbfc_top,period_ns,1.111
-cbfc_top,power_mw,202.645
-cbfc_top,setup_slack_ns,0.08398
+cbfc_top,power_mw,202.681
+cbfc_top,setup_slack_ns,0.059307
 cbfc_top,synth_cells,20970
 cbfc_top,timed_endpoints,36294
-cbfc_top,wire_length_um,682475
+cbfc_top,wire_length_um,683058
